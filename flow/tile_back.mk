@@ -1,6 +1,6 @@
 # Tile back end: clock tree, routing, final views
 
-TILE_BACK_THREADS := 6
+TILE_BACK_THREADS := 10
 TILE_SLOW_LIBS := $(PLACE_LIBS)
 TILE_FAST_LIBS := $(call asap7_copies,FF,L) $(call asap7_copies,FF,R) $(call asap7_copies,FF,SL)
 TILE_TYPICAL_LIBS := $(call asap7_copies,TT,L) $(call asap7_copies,TT,R) $(call asap7_copies,TT,SL)
@@ -14,7 +14,7 @@ export TILE_BACK_THREADS TILE_SLOW_LIBS TILE_FAST_LIBS TILE_TYPICAL_LIBS TILE_VI
 TILE_BACK_OPENROAD = openroad -no_init -no_splash -exit -threads $(TILE_BACK_THREADS)
 TILE_BACK_COMMON := flow/common/asap7.tcl flow/tile/corners.tcl scripts/vt_share.tcl
 
-.PHONY: tile-cts tile-route tile-final tile-views
+.PHONY: tile-cts tile-grt tile-route tile-final tile-views
 
 # Clock tree, repair at SS and FF, detailed placement
 tile-cts: $(TILE_DIR)/4_cts.odb
@@ -27,19 +27,31 @@ $(TILE_DIR)/4_cts.odb: $(TILE_DIR)/4_cts.stamp $(TILE_DIR)/3_2_place.odb $(TILE_
 	$(call tile_run,$(TILE_BACK_OPENROAD) flow/tile/cts.tcl,4_cts)
 	@grep -E "^cts " $(TILE_DIR)/logs/4_cts.log
 
-# Global route, repair, detailed route and fill
+# Global route and repair
+tile-grt: $(TILE_DIR)/5_1_grt.odb
+
+$(TILE_DIR)/5_1_grt.stamp: $(TILE_DIR)/4_cts.stamp FORCE
+	@$(STAMP) $@ $< flow/tile/grt.tcl "LAYER_ADJUSTMENT=$(TILE_LAYER_ADJUSTMENT)"
+
+$(TILE_DIR)/5_1_grt.odb: $(TILE_DIR)/5_1_grt.stamp $(TILE_DIR)/4_cts.odb
+	$(call tile_run,$(TILE_BACK_OPENROAD) flow/tile/grt.tcl,5_1_grt)
+	@grep -E "^(global_route|repaired) " $(TILE_DIR)/logs/5_1_grt.log
+
+# Detailed route and fill
 tile-route: $(TILE_DIR)/5_route.odb
 
-$(TILE_DIR)/5_route.stamp: $(TILE_DIR)/4_cts.stamp FORCE
-	@$(STAMP) $@ $< flow/tile/route.tcl "LAYER_ADJUSTMENT=$(TILE_LAYER_ADJUSTMENT)"
+$(TILE_DIR)/5_route.stamp: $(TILE_DIR)/5_1_grt.stamp FORCE
+	@$(STAMP) $@ $< flow/tile/droute.tcl
 
-$(TILE_DIR)/5_route.odb: $(TILE_DIR)/5_route.stamp $(TILE_DIR)/4_cts.odb
-	$(call tile_run,$(TILE_BACK_OPENROAD) flow/tile/route.tcl,5_route)
-	@grep -E "^(global_route|repaired) |^\[INFO DRT-0199\]" $(TILE_DIR)/logs/5_route.log
+$(TILE_DIR)/5_route.odb: $(TILE_DIR)/5_route.stamp $(TILE_DIR)/5_1_grt.odb
+	$(call tile_run,$(TILE_BACK_OPENROAD) flow/tile/droute.tcl,5_route)
+	@grep -E "^\[INFO DRT-0199\]" $(TILE_DIR)/logs/5_route.log | tail -1
 
 # Final database, DEF, netlist, abstract, parasitics and GDS. KLayout
 # streams the DEF with the platform's layer map and merges the kit's cells
-# as instances; the technology file's LEF paths count from the DEF's folder.
+# as instances. The technology file's LEF paths count from the DEF's
+# folder, and it leaves out placement blockages and regions, which would
+# land on layers of their own.
 tile-final: $(TILE_DIR)/6_final.gds
 
 TILE_GDS_FILES := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -55,6 +67,8 @@ $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 		--output $(TILE_DIR)/klayout.lyt --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) \
 		--reference-dir $(TILE_DIR)
+	sed -i -e 's|<produce-placement-blockages>true|<produce-placement-blockages>false|' \
+		-e 's|<produce-regions>true|<produce-regions>false|' $(TILE_DIR)/klayout.lyt
 	$(call tile_run,klayout -zz -rd design_name=$(TILE_TOP) -rd in_def=$(TILE_DIR)/6_final.def \
 		-rd in_files="$(TILE_GDS_FILES)" -rd seal_file= -rd layer_map= \
 		-rd tech_file=$(TILE_DIR)/klayout.lyt -rd out_file=$@ \

@@ -1,6 +1,8 @@
 // Seam ring
 
-module grs_seam_ring (
+module grs_seam_ring
+  import grs_pkg::*;
+(
   input  logic            clk,
   input  logic [7:0]      tile_rst_n,
 
@@ -40,12 +42,24 @@ module grs_seam_ring (
   logic [39:0] wrap_eastward_two_thirds_data;
   logic        wrap_eastward_two_thirds_valid;
 
+  // A west copy carries phi = phi_local + 256, so its top phi bit is zero.
+  // The tile drives that output from a tie cell, which its timing model
+  // gives no arc, so the ring carries the constant instead of registering it.
+  localparam int WEST_ZERO_BIT = CAND_PHI_LSB + CAND_PHI_BITS - 1;
+  logic [7:0][39:0] west_copy_data;
+
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      west_copy_data[t] = seam_w_out_data[t] & ~(40'd1 << WEST_ZERO_BIT);
+    end
+  end
+
   // carry data along the short links
   always_ff @(posedge clk) begin
     for (int t = 0; t < 7; t++) begin
       eastward_first_data[t] <= seam_e_out_data[t];
       eastward_second_data[t] <= eastward_first_data[t];
-      westward_first_data[t] <= seam_w_out_data[t + 1];
+      westward_first_data[t] <= west_copy_data[t + 1];
       westward_second_data[t] <= westward_first_data[t];
     end
   end
@@ -70,7 +84,7 @@ module grs_seam_ring (
 
   // carry the wrap eastward
   always_ff @(posedge clk) begin
-    wrap_eastward_one_third_data <= seam_w_out_data[0];
+    wrap_eastward_one_third_data <= west_copy_data[0];
     wrap_eastward_two_thirds_data <= wrap_eastward_one_third_data;
     wrap_eastward_one_third_valid <= tile_rst_n[2] & seam_w_out_valid[0];
     wrap_eastward_two_thirds_valid <= tile_rst_n[5] & wrap_eastward_one_third_valid;

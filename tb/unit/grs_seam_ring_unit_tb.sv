@@ -57,7 +57,8 @@ module grs_seam_ring_unit_tb;
   always @(negedge clk) begin
     for (int t = 0; t < 8; t++) begin
       seam_e_out_data[t] = {$urandom, $urandom} & 40'hFF_FFFF_FFFF;
-      seam_w_out_data[t] = {$urandom, $urandom} & 40'hFF_FFFF_FFFF;
+      // keep phi bit 9 of a west copy at zero, as the format has it
+      seam_w_out_data[t] = {$urandom, $urandom} & 40'hFE_FFFF_FFFF;
     end
     seam_e_out_valid = 8'($urandom);
     seam_w_out_valid = 8'($urandom);

@@ -63,7 +63,7 @@ run_bench() {
   fi
 }
 
-run_bench grs_seam_ring_unit_tb rtl/top/grs_seam_ring.sv tb/unit/grs_seam_ring_unit_tb.sv
+run_bench grs_seam_ring_unit_tb rtl/common/grs_pkg.sv rtl/top/grs_seam_ring.sv tb/unit/grs_seam_ring_unit_tb.sv
 run_bench grs_top_unit_tb $common $cells $tile_files $top tb/unit/grs_top_unit_tb.sv
 
 # repeat the top bench in four-state simulation, which also flags unknown AXI outputs

@@ -1,4 +1,4 @@
-# Tile routing
+# Tile global routing
 
 source flow/common/asap7.tcl
 source flow/tile/corners.tcl
@@ -39,18 +39,5 @@ estimate_parasitics -global_routing
 report_tile_slack repaired
 check_vt_share global_route
 
-# Route in detail
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
-if {![design_is_routed]} {
-  error "route: unrouted nets remain"
-}
-
-# Fill the rows. Fill goes in after routing because it carries only the
-# rails, and no decap cell is used, whose M1 could break spacing to wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-check_placement -verbose
-global_connect
-
-# Report area and save the routed tile
-report_design_area
-write_db $out/5_route.odb
+# Save the globally routed tile with its guides
+write_db $out/5_1_grt.odb

@@ -1,0 +1,29 @@
+# Tile detailed routing
+
+source flow/common/asap7.tcl
+set out $::env(TILE_DIR)
+set reports $out/reports
+set_thread_count $::env(TILE_BACK_THREADS)
+
+read_db $out/5_1_grt.odb
+
+# Route in detail, and keep the routed tile before fill
+set_routing_layers -signal M2-M6 -clock M4-M6
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+if {![design_is_routed]} {
+  error "route: unrouted nets remain"
+}
+write_db $out/5_2_droute.odb
+
+# Fill the rows with fillers of every Vt, since the placer fills each gap
+# with the implant of its neighbours. Fill goes in after routing because it
+# carries only the rails, and no decap cell is used, whose M1 could break
+# spacing to wires.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+
+# Report area and save the routed tile
+report_design_area
+write_db $out/5_route.odb
