@@ -11,11 +11,16 @@ export FLOW_HOME PYTHON_EXE
 include flow/tile.mk
 include flow/top.mk
 -include flow/tile_back.mk
+-include flow/top_back.mk
+include flow/own_checks.mk
+include flow/scan_sim.mk
+include flow/flat_timing.mk
+include flow/ir_check.mk
 
 SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
 
-.PHONY: test bench units function-top function-tile early
+.PHONY: test bench units function-top function-tile early own-ci
 
 # Testbench alone, in Verilator
 bench:
@@ -27,9 +32,10 @@ units:
 	tb/unit/run_tile_units.sh
 	tb/unit/run_top_units.sh
 
-# Function checks of signoff: the testbench at both levels, mutants at the top
+# Function checks of signoff: the testbench at both levels, mutants and
+# coverage at the top
 function-top:
-	signoff run signoff/grs_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function_top
+	signoff run signoff/grs_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function_top
 
 function-tile:
 	signoff run signoff/grs_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function_tile
@@ -40,9 +46,22 @@ early:
 	$(MAKE) --no-print-directory tile-early TILE_EARLY_DB=$(TILE_DIR)/ci_legal.odb
 	$(MAKE) --no-print-directory top-early
 
+# Project checks that CI can run: the four-state simulation, and the scan
+# shift through the chains that CI's tile stitches at global placement,
+# each with its damaged input
+CI_SCAN_NETLIST := $(TILE_DIR)/ci_legal.v
+
+$(CI_SCAN_NETLIST): $(TILE_DIR)/3_1_global_place.odb
+	$(call tile_run,env CI_NETLIST_DB=$< CI_NETLIST=$@ $(TILE_OPENROAD) flow/tile/ci_netlist.tcl,ci_netlist)
+
+own-ci: $(CI_SCAN_NETLIST)
+	$(MAKE) --no-print-directory xcheck xcheck-bad
+	$(MAKE) --no-print-directory scan-sim-tile scan-sim-bad SCAN_SIM_TILE_NETLIST=$(CI_SCAN_NETLIST)
+
 # CI: function checks, the tile through global placement with its checks,
-# and the early checks of both levels. Make stops at the first failure, so
-# reaching the summary means that every step passed.
-TEST_STEPS := function-top function-tile tile-ci early
+# the early checks of both levels, and the project checks that need no
+# routed layout. Make stops at the first failure, so reaching the summary
+# means that every step passed.
+TEST_STEPS := function-top function-tile tile-ci early own-ci
 test: $(TEST_STEPS)
 	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"

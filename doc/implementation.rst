@@ -275,6 +275,98 @@ the cells of a 24 x 12 grid over the core, each group under a
 centres of a 6 x 3 grid. Left to repair, the net became a chain of some 30
 buffers. ``scan_en`` is timed only in mode ``shift``, where it has 5 ns.
 
+Clock tree and routing
+----------------------
+
+Every clock gate is swapped for ``ICGx2_ASAP7_75t_SL`` before the tree is
+built, and the tree uses only ``BUFx12f`` and ``BUFx16f`` in SLVT with a
+``BUFx16f`` root. The synthesized ``ICGx1`` put the gated registers about
+100 ps after the free ones at SS, and the balancer then delayed every free
+register to match. Clock wires are estimated as M5.
+
+After the tree the SDC is read again, so that the port budgets count from
+the mean arrival at the registers, and hold is repaired with a margin of
+6 ps at FF. The margin covers what flat timing loses against the tile
+alone. Most hold buffers sit on scan links, whose two flops hang on
+different branches.
+
+Global routing keeps back half of M2, 30% of M3 and 20% of M4 to M6 for
+detours. Signals use M2 to M6 and the clock M4 to M6, under the top's M7.
+Global and detailed routing are separate stages, so a failed detailed
+route restarts from ``5_1_grt.odb``. Fill goes in after routing, with
+fillers of all three threshold voltages, because the placer fills each gap
+with the implant of its neighbours.
+
+The final stage renames the nets that share a name with an instance (the
+``scan_en`` tree's branches), since no Verilog reader accepts the pair,
+and writes the netlist, DEF, abstract, SPEF and GDS. Each timing view is
+written in a session with one corner loaded, from the func SDC without a
+driving cell on ``clk``. With several corners loaded, every view gets the
+slow clock-to-output, and ``write_timing_model`` would count the driving
+cell into every arc.
+
+The top
+-------
+
+The top's flops are rebuilt as ``SDFHx1`` at the floorplan. After global
+placement they are cut into 16 equal strips by x, and strip ``k`` joins
+chain ``k`` on the link between the two tiles it lies between (before tile
+0 or after tile 7 at the ends). Chain ``k`` thus runs from ``scan_in[k]``
+through tiles 0 to 7 to ``scan_out[k]``, with about 143 top flops on the
+way.
+
+The clock tree builder gives the tiles' ``clk`` pins a tree of their own
+and the top's registers another, and balances each alone. Three steps
+follow by script at SS, each inserting ``BUFx2_ASAP7_75t_R`` ahead of the
+loads until the target is reached:
+
+#. Every tile pin is delayed to the latest tile pin.
+#. The top's registers are delayed to the tiles' registers, that is the
+   tile pin plus the middle of the view's ``min_clock_tree_path`` and
+   ``max_clock_tree_path``.
+#. The ``axi_clk`` tree is delayed to the ``clk`` tree's mean arrival,
+   because the two clocks are in phase at their ports.
+
+Without the third step every transfer from the AXI registers to the core
+registers missed hold by about 380 ps at SS.
+
+The top's grid joins the tiles' M6 straps from M7, in a macro grid whose
+halo is one row tall. A halo of two rows took the vias off the first rail
+of the rows beside every tile, and the cells on it then dropped 3.2% of
+the supply.
+
+Project checks
+--------------
+
+These scripts cover what ``signoff`` does not measure. Each ends in one
+PASS or FAIL line, and each has a damaged input under ``tests/cases`` on
+which it is seen to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``xcheck``
+     - four-state simulation of ``grs_top`` in Icarus: no valid, first,
+       ready or response output is unknown after reset
+   * - ``scan-sim-tile``, ``scan-sim-top``
+     - traces every chain of the final netlist and shifts a random pattern
+       through it
+   * - ``check-vt-tile``, ``check-vt-top``
+     - SLVT share of each level, at most 32%
+   * - ``check-utilization``
+     - the frozen tile outline, and 54% of its core for the frozen netlist
+   * - ``check-channels``
+     - every channel between tiles at most 10 um
+   * - ``ir-tiles``
+     - static drop per rail of every tile instance at 1.25 times the
+       workload's power: the top's drop at the instance's pins plus the
+       tile's own, at most 3% of the supply
+   * - ``flat-timing``
+     - both levels' final netlists and parasitics together, in both modes
+       at SS and FF
+
 Building and checking
 ---------------------
 

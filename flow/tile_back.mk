@@ -14,7 +14,7 @@ export TILE_BACK_THREADS TILE_SLOW_LIBS TILE_FAST_LIBS TILE_TYPICAL_LIBS TILE_VI
 TILE_BACK_OPENROAD = openroad -no_init -no_splash -exit -threads $(TILE_BACK_THREADS)
 TILE_BACK_COMMON := flow/common/asap7.tcl flow/tile/corners.tcl scripts/vt_share.tcl
 
-.PHONY: tile-cts tile-grt tile-route tile-final tile-views
+.PHONY: tile-grt-views tile-cts tile-grt tile-route tile-final tile-views
 
 # Clock tree, repair at SS and FF, detailed placement
 tile-cts: $(TILE_DIR)/4_cts.odb
@@ -89,3 +89,11 @@ $(TILE_DIR)/grs_tile_%.lib: $(TILE_DIR)/6_final.odb $(TILE_VIEW_SDC) flow/tile/v
 		$(TILE_SLOW_LIBS) $(TILE_FAST_LIBS) $(TILE_TYPICAL_LIBS)
 	$(call tile_run,env TILE_VIEW_CORNER=$* $(TILE_BACK_OPENROAD) flow/tile/views.tcl,views_$*)
 	@grep -E "^view " $(TILE_DIR)/logs/views_$*.log
+
+# Views from global routing, so that the top can be placed and routed while
+# the tile is routed in detail. The top's sign-off reads the final views.
+tile-grt-views: $(foreach corner,slow fast,$(TILE_DIR)/grt_views/grs_tile_$(corner).lib)
+
+$(TILE_DIR)/grt_views/grs_tile_%.lib: $(TILE_DIR)/5_1_grt.odb $(TILE_VIEW_SDC) flow/tile/grt_views.tcl $(TILE_BACK_COMMON)
+	$(call tile_run,env TILE_VIEW_CORNER=$* TILE_BACK_THREADS=2 $(TILE_BACK_OPENROAD) flow/tile/grt_views.tcl,grt_views_$*)
+	@grep -E "^grt_view " $(TILE_DIR)/logs/grt_views_$*.log

@@ -10,11 +10,23 @@ read_db $out/5_route.odb
 # Connect the supplies of every cell
 global_connect
 
+# Rename the nets that share a name with an instance (the scan_en tree's
+# branches), since no Verilog reader accepts the pair
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from their instances"
+
 # Write the database, DEF and netlist ahead of extraction, which drops the
 # router's patches from the database
 write_db $out/6_final.odb
 write_def $out/6_final.def
-write_verilog -remove_cells [find_physical_only_masters] $out/6_final.v
+write_verilog -remove_cells {FILLER* TAPCELL*} $out/6_final.v
 
 # Write the abstract for the top, whose routing may then cross the tile on
 # M7 alone

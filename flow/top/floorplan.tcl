@@ -11,8 +11,42 @@ read_lef $::env(TOP_TILE_LEF)
 read_verilog $out/1_synth.v
 link_design grs_top
 
-# Find the tiles and measure the abstract
+# Rebuild every DFFHQNx1 as SDFHx1 of the same Vt under its own name, with
+# its scan enable on scan_en. The masters differ in their pins, so odb can't
+# swap them in place. The scan inputs wait for the stitching after global
+# placement.
+set db [ord::get_db]
 set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx1_ASAP7_75t_(L|R|SL)$} $name -> vt]} continue
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  set inst_name [$inst getName]
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_$vt] $inst_name]
+  dict for {pin net} $nets {
+    [$flop findITerm $pin] connect $net
+  }
+  [$flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "floorplan: $swapped flops swapped for SDFHx1"
+
+# Fail on any register left without a scan input. No Liberty is read
+# here, so registers are found by their master's name.
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(DFF|DHL|DLL|SDFL)} $name]} {
+    error "floorplan: [$inst getName] ($name) has no scan input"
+  }
+}
+
+# Find the tiles and measure the abstract
 set dbu [$block getDbUnitsPerMicron]
 set tiles {}
 for {set t 0} {$t < 8} {incr t} {

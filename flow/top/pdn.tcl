@@ -26,8 +26,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Tie the M7 straps to the tiles' M6 supply pins. The cut pitch is widened
-# because pdngen's default V6 arrays break the deck's cut spacing.
-define_pdn_grid -name tile -macro -cells grs_tile -voltage_domains CORE -halo {1.08 0.54 1.08 0.54}
+# because pdngen's default V6 arrays break the deck's cut spacing. The halo
+# is one row tall, since a taller one took the vias off the first rail of
+# the rows beside each tile.
+define_pdn_grid -name tile -macro -cells grs_tile -voltage_domains CORE -halo {1.08 0.27 1.08 0.27}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

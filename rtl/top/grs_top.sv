@@ -192,7 +192,7 @@ module grs_top (
   );
 
   // chain the tiles from west to east
-  // Scan insertion puts the top's own share of chain k between scan_in[k] and tile 0.
+  // Scan stitching joins the top's own flops into chain k on the link between the tiles they lie between.
   assign scan_link[0] = scan_in;
   assign scan_out = scan_link[8];
 

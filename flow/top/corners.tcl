@@ -1,0 +1,36 @@
+# Top timing corners
+
+# Read the Liberty of each named corner (slow, typical, fast) ahead of the
+# design, the tile's view of that corner included. The corner's files come
+# from TOP_<CORNER>_LIBS.
+proc read_top_corners {corners} {
+  source $::env(ASAP7)/liberty_suppressions.tcl
+  suppress_message STA 1111
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env(TOP_[string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Print the mean arrival at the top's registers and the arrival at each
+# tile's clk pin, with the procedures of the sign-off SDC library
+proc report_top_clock {stage} {
+  set block [ord::get_db_block]
+  foreach corner [sta::scenes] {
+    puts [format "%s %s: mean clock arrival at the top's registers %.1f ps" $stage $corner \
+      [mean_clock_arrival clk $corner]]
+    for {set t 0} {$t < 8} {incr t} {
+      set vertex [lindex [[get_pins u_tile$t/clk] vertices] 0]
+      set arrival [::clock_arrival::at_vertex $vertex rise]
+      if {[dict exists $arrival clk $corner]} {
+        puts [format "%s %s: u_tile%d clk pin arrival %.1f ps" $stage $corner $t \
+          [sta::time_sta_ui [dict get $arrival clk $corner]]]
+      } else {
+        puts "$stage $corner: u_tile$t clk pin has no clk arrival"
+      }
+    }
+    report_clock_skew -setup -scenes $corner -digits 1
+  }
+}

@@ -1,0 +1,26 @@
+# Top detailed routing
+
+source flow/common/asap7.tcl
+set out $::env(TOP_DIR)
+set reports $out/reports
+set_thread_count $::env(TOP_BACK_THREADS)
+
+read_db $out/5_1_grt.odb
+
+# Route in detail, and keep the routed top before fill
+set_routing_layers -signal M2-M7 -clock M5-M7
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+if {![design_is_routed]} {
+  error "route: unrouted nets remain"
+}
+write_db $out/5_2_droute.odb
+
+# Fill the top's rows with fillers of every Vt
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+
+# Report area and save the routed top
+report_design_area
+write_db $out/5_route.odb

@@ -1,0 +1,45 @@
+# Top global routing
+
+source flow/common/asap7.tcl
+source flow/tile/corners.tcl
+source flow/top/corners.tcl
+source scripts/vt_share.tcl
+set out $::env(TOP_DIR)
+set reports $out/reports
+set_thread_count $::env(TOP_BACK_THREADS)
+
+read_top_corners {slow fast}
+read_db $out/4_cts.odb
+set_asap7_rules
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+
+# Route signals on M2 to M7 and the clock on M5 to M7. Over the tiles only
+# M7 is free, which the tiles' abstracts leave open.
+set_routing_layers -signal M2-M7 -clock M5-M7
+foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_tile_slack global_route
+
+# Repair what global routing's wires broke, then reroute the changed nets
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 6
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_tile_slack repaired
+check_vt_share global_route
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/grt_paths.txt
+
+# Save the globally routed top with its guides
+global_connect
+write_db $out/5_1_grt.odb

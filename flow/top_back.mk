@@ -1,0 +1,59 @@
+# Top back end: clock trees, routing, final database and GDS
+
+TOP_BACK_THREADS := 8
+TOP_TILE_FAST_LIB ?= $(TOP_TILE_DIR)/grs_tile_fast.lib
+TOP_SLOW_LIBS := $(TOP_PLACE_LIBS) $(TOP_TILE_LIB)
+TOP_FAST_LIBS := $(call asap7_copies,FF,L) $(call asap7_copies,FF,R) $(call asap7_copies,FF,SL) $(TOP_TILE_FAST_LIB)
+TOP_TILE_GDS ?= $(TOP_TILE_DIR)/6_final.gds
+
+# Global-route capacity kept back on each layer, as a fraction
+TOP_LAYER_ADJUSTMENT := M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+
+export TOP_BACK_THREADS TOP_SLOW_LIBS TOP_FAST_LIBS TOP_LAYER_ADJUSTMENT
+
+TOP_BACK_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_BACK_THREADS)
+TOP_BACK_COMMON := flow/common/asap7.tcl flow/tile/corners.tcl flow/top/corners.tcl scripts/vt_share.tcl
+
+.PHONY: top-cts top-grt top-route top-final
+
+# Clock trees, repair at SS and FF, detailed placement
+top-cts: $(TOP_DIR)/4_cts.odb
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/top/cts.tcl $(TOP_BACK_COMMON) $(TOP_SDC) $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS)
+	$(call top_run,$(TOP_BACK_OPENROAD) flow/top/cts.tcl,4_cts)
+	@grep -E "^cts " $(TOP_DIR)/logs/4_cts.log
+
+# Global route and repair
+top-grt: $(TOP_DIR)/5_1_grt.odb
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/top/grt.tcl
+	$(call top_run,$(TOP_BACK_OPENROAD) flow/top/grt.tcl,5_1_grt)
+	@grep -E "^(global_route|repaired) " $(TOP_DIR)/logs/5_1_grt.log
+
+# Detailed route and fill
+top-route: $(TOP_DIR)/5_route.odb
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb flow/top/droute.tcl
+	$(call top_run,$(TOP_BACK_OPENROAD) flow/top/droute.tcl,5_route)
+	@grep -E "^\[INFO DRT-0199\]" $(TOP_DIR)/logs/5_route.log | tail -1
+
+# Final database, netlist, parasitics and GDS, with the tile's GDS merged
+# into each tile instance
+top-final: $(TOP_DIR)/6_final.gds
+
+TOP_GDS_FILES := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_TILE_GDS)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb flow/top/final.tcl
+	$(call top_run,$(TOP_BACK_OPENROAD) flow/top/final.tcl,6_final)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_TILE_GDS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+		--output $(TOP_DIR)/klayout.lyt --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(TOP_TILE_LEF) \
+		--reference-dir $(TOP_DIR)
+	sed -i -e 's|<produce-placement-blockages>true|<produce-placement-blockages>false|' \
+		-e 's|<produce-regions>true|<produce-regions>false|' $(TOP_DIR)/klayout.lyt
+	$(call top_run,klayout -zz -rd design_name=grs_top -rd in_def=$(TOP_DIR)/6_final.def \
+		-rd in_files="$(TOP_GDS_FILES)" -rd seal_file= -rd layer_map= \
+		-rd tech_file=$(TOP_DIR)/klayout.lyt -rd out_file=$@ \
+		-r $(FLOW_HOME)/util/def2stream.py,6_final_gds)
+	@grep -E "ERROR|All LEF cells" $(TOP_DIR)/logs/6_final_gds.log
