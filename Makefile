@@ -20,7 +20,7 @@ include flow/ir_check.mk
 SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
 
-.PHONY: test bench units function-top function-tile early own-ci
+.PHONY: test bench units function-top function-tile early own-ci signoff tile-layout signoff-tile top-layout signoff-top
 
 # Testbench alone, in Verilator
 bench:
@@ -65,3 +65,30 @@ own-ci: $(CI_SCAN_NETLIST)
 TEST_STEPS := function-top function-tile tile-ci early own-ci
 test: $(TEST_STEPS)
 	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
+
+# Sign-off: both levels from the RTL to GDS, the signoff command on each,
+# then the project's own checks on the final layouts. The tile's run must
+# be in build/signoff/grs_tile, where the top's levels check finds it. Every
+# step runs, and the target fails at the end if any of them failed.
+SIGNOFF_STEPS := tile-layout signoff-tile top-layout signoff-top \
+	check-vt-tile check-vt-top check-utilization check-channels xcheck \
+	scan-sim-tile scan-sim-top ir-tiles flat-timing
+
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+tile-layout:
+	$(MAKE) --no-print-directory tile-final tile-views
+
+signoff-tile:
+	signoff run signoff/grs_tile.toml -j $(SIGNOFF_JOBS)
+
+top-layout:
+	$(MAKE) --no-print-directory top-final TOP_TILE_DIR=$(TILE_DIR)
+
+signoff-top:
+	signoff run signoff/grs_top.toml -j $(SIGNOFF_JOBS)

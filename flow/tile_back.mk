@@ -63,6 +63,9 @@ $(TILE_DIR)/6_final.stamp: $(TILE_DIR)/5_route.stamp FORCE
 $(TILE_DIR)/6_final.odb: $(TILE_DIR)/6_final.stamp $(TILE_DIR)/5_route.odb
 	$(call tile_run,$(TILE_BACK_OPENROAD) flow/tile/final.tcl,6_final)
 
+# The final stage writes these beside the database
+$(TILE_DIR)/grs_tile.lef $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.spef $(TILE_DIR)/6_final.def: $(TILE_DIR)/6_final.odb ;
+
 $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 		--output $(TILE_DIR)/klayout.lyt --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) \

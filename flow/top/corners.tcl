@@ -31,6 +31,18 @@ proc report_top_clock {stage} {
         puts "$stage $corner: u_tile$t clk pin has no clk arrival"
       }
     }
+    set arrivals {}
+    foreach pin [sta::all_registers -clock_pins] {
+      if {[string match u_tile* [get_full_name $pin]]} continue
+      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {[dict exists $arrival clk $corner]} {
+        lappend arrivals [sta::time_sta_ui [dict get $arrival clk $corner]]
+      }
+    }
+    if {[llength $arrivals]} {
+      puts [format "%s %s: top's clk registers from %.1f to %.1f ps" $stage $corner \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
     report_clock_skew -setup -scenes $corner -digits 1
   }
 }
