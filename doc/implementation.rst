@@ -315,20 +315,40 @@ chain ``k`` on the link between the two tiles it lies between (before tile
 through tiles 0 to 7 to ``scan_out[k]``, with about 143 top flops on the
 way.
 
-The clock tree builder gives the tiles' ``clk`` pins a tree of their own
-and the top's registers another, and balances each alone. Three steps
-follow by script at SS, each inserting ``BUFx2_ASAP7_75t_R`` ahead of the
-loads until the target is reached:
+The ``clk`` tree is built by ``flow/top/cts.tcl`` itself, as a binary
+trunk of ``BUFx16f_ASAP7_75t_SL`` along the band, 20 rows above the tiles'
+top edge:
 
-#. Every tile pin is delayed to the latest tile pin.
-#. The top's registers are delayed to the tiles' registers, that is the
-   tile pin plus the middle of the view's ``min_clock_tree_path`` and
+#. One leaf buffer stands four rows above each tile's ``clk`` pin and
+   drives that pin and the root buffer of the tile's segment.
+#. A node midway between each pair of tiles drives two leaves, a node
+   midway between each pair of those drives two of them, and the root in
+   the middle of the band drives the two halves. A repeater stands every
+   half tile pitch (78.4 um), so every tile pin sees the same wire and the
+   same eight stages from the clock multiplexer.
+#. Each of the top's registers joins the segment of the tile pin nearest
+   to it in x. The tree builder then builds only the eight segments' local
+   trees and the ``axi_clk`` tree (``clock_tree_synthesis -clk_nets``), and
+   leaves the trunk alone.
+
+The trunk's buffers are held in place (``FIRM``) once legalized. Three
+steps follow by script at SS, each inserting ``BUFx2_ASAP7_75t_R`` ahead of
+the loads until the measure is within half a stage of its target:
+
+#. Every tile pin is delayed to the latest tile pin. The trunk leaves them
+   within 5 ps, so none is delayed.
+#. Each segment, at its root's input, is delayed to its tile's registers:
+   the tile pin plus the middle of the view's ``min_clock_tree_path`` and
    ``max_clock_tree_path``.
 #. The ``axi_clk`` tree is delayed to the ``clk`` tree's mean arrival,
    because the two clocks are in phase at their ports.
 
 Without the third step every transfer from the AXI registers to the core
-registers missed hold by about 380 ps at SS.
+registers missed hold by about 380 ps at SS. The tree builder's own tree
+for the top, tried first, put the top's registers anywhere from 550 to
+825 ps at SS and needed 7,471 hold buffers; the trunk puts the tile pins at
+356 to 361 ps and the top's registers at 448 to 484 ps before balancing
+(run ``top_cts``).
 
 The top's grid joins the tiles' M6 straps from M7, in a macro grid whose
 halo is one row tall. A halo of two rows took the vias off the first rail

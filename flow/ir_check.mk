@@ -6,9 +6,10 @@ IR_REPORT := $(IR_DIR)/ir_tiles.rpt
 IR_TILES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
 IR_CORES := 4
 
-# Databases under check: placed now, final later
-IR_TOP_DB ?= build/grs_top/3_place.odb
-IR_TILE_DB ?= build/grs_tile/3_2_place.odb
+# Databases under check: the final layouts (the placed ones, 3_place.odb
+# and 3_2_place.odb, serve for an early estimate)
+IR_TOP_DB ?= build/grs_top/6_final.odb
+IR_TILE_DB ?= build/grs_tile/6_final.odb
 
 # The kit's typical corner runs at 0.70 V. The limit is 3% of the supply at
 # 1.25 times the workload's power.

@@ -1,6 +1,8 @@
 # Tile back end: clock tree, routing, final views
 
 TILE_BACK_THREADS := 10
+# Last detailed-route iteration (the router's own default is 64)
+TILE_DROUTE_END_ITER := 64
 TILE_SLOW_LIBS := $(PLACE_LIBS)
 TILE_FAST_LIBS := $(call asap7_copies,FF,L) $(call asap7_copies,FF,R) $(call asap7_copies,FF,SL)
 TILE_TYPICAL_LIBS := $(call asap7_copies,TT,L) $(call asap7_copies,TT,R) $(call asap7_copies,TT,SL)
@@ -9,7 +11,7 @@ TILE_VIEW_SDC := $(TILE_DIR)/grs_tile_views.sdc
 # Global-route capacity kept back on each layer, as a fraction
 TILE_LAYER_ADJUSTMENT := M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2
 
-export TILE_BACK_THREADS TILE_SLOW_LIBS TILE_FAST_LIBS TILE_TYPICAL_LIBS TILE_VIEW_SDC TILE_LAYER_ADJUSTMENT
+export TILE_BACK_THREADS TILE_DROUTE_END_ITER TILE_SLOW_LIBS TILE_FAST_LIBS TILE_TYPICAL_LIBS TILE_VIEW_SDC TILE_LAYER_ADJUSTMENT
 
 TILE_BACK_OPENROAD = openroad -no_init -no_splash -exit -threads $(TILE_BACK_THREADS)
 TILE_BACK_COMMON := flow/common/asap7.tcl flow/tile/corners.tcl scripts/vt_share.tcl
@@ -41,7 +43,7 @@ $(TILE_DIR)/5_1_grt.odb: $(TILE_DIR)/5_1_grt.stamp $(TILE_DIR)/4_cts.odb
 tile-route: $(TILE_DIR)/5_route.odb
 
 $(TILE_DIR)/5_route.stamp: $(TILE_DIR)/5_1_grt.stamp FORCE
-	@$(STAMP) $@ $< flow/tile/droute.tcl
+	@$(STAMP) $@ $< flow/tile/droute.tcl "END_ITER=$(TILE_DROUTE_END_ITER)"
 
 $(TILE_DIR)/5_route.odb: $(TILE_DIR)/5_route.stamp $(TILE_DIR)/5_1_grt.odb
 	$(call tile_run,$(TILE_BACK_OPENROAD) flow/tile/droute.tcl,5_route)

@@ -1,6 +1,8 @@
 # Top back end: clock trees, routing, final database and GDS
 
 TOP_BACK_THREADS := 8
+# Last detailed-route iteration (the router's own default is 64)
+TOP_DROUTE_END_ITER := 64
 TOP_TILE_FAST_LIB ?= $(TOP_TILE_DIR)/grs_tile_fast.lib
 TOP_SLOW_LIBS := $(TOP_PLACE_LIBS) $(TOP_TILE_LIB)
 TOP_FAST_LIBS := $(call asap7_copies,FF,L) $(call asap7_copies,FF,R) $(call asap7_copies,FF,SL) $(TOP_TILE_FAST_LIB)
@@ -9,7 +11,7 @@ TOP_TILE_GDS ?= $(TOP_TILE_DIR)/6_final.gds
 # Global-route capacity kept back on each layer, as a fraction
 TOP_LAYER_ADJUSTMENT := M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 
-export TOP_BACK_THREADS TOP_SLOW_LIBS TOP_FAST_LIBS TOP_LAYER_ADJUSTMENT
+export TOP_BACK_THREADS TOP_DROUTE_END_ITER TOP_SLOW_LIBS TOP_FAST_LIBS TOP_LAYER_ADJUSTMENT
 
 TOP_BACK_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_BACK_THREADS)
 TOP_BACK_COMMON := flow/common/asap7.tcl flow/tile/corners.tcl flow/top/corners.tcl scripts/vt_share.tcl

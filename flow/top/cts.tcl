@@ -1,4 +1,5 @@
-# Top clock tree
+# Top clock trees: a trunk along the band for clk, the tree builder for
+# the local trees and axi_clk, then balancing by delay stages
 
 source flow/common/asap7.tcl
 source flow/tile/corners.tcl
@@ -17,12 +18,253 @@ read_sdc $::env(TOP_SDC)
 # Estimate clock wires as M5, as in the tile
 set_wire_rc -clock -layer M5
 
-# Build both trees from their ports with strong SLVT buffers. The tiles'
-# clk pins are sinks with the insertion delay of their timing view, so the
-# top's registers are balanced against the tiles' registers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db_tech [ord::get_db]
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set trunk_master [$db_tech findMaster $trunk_cell]
+set row_height 0.27
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# The clk tree is built here, not by the tree builder: a builder's tree for
+# the top's registers spans the 1.3 mm band in many levels and leaves them
+# spread over hundreds of picoseconds, and it balances the tile pins and the
+# registers each alone. The tree below is a binary trunk along the band, one
+# leaf above each tile's clk pin, so every tile pin sees the same wire and
+# the same stages. The top's registers hang on eight segments, one for each
+# tile, whose roots sit beside the leaves; the tree builder builds only those
+# local trees, and each segment is then delayed to its tile's registers.
+set tile_pin_x {}
+set tile_top 0.0
+for {set t 0} {$t < 8} {incr t} {
+  set iterm [$block findITerm u_tile$t/clk]
+  if {$iterm eq "NULL"} {
+    error "cts: no pin u_tile$t/clk"
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "cts: u_tile$t/clk has no shape"
+  }
+  lappend tile_pin_x [um $x]
+  set bbox [[$block findInst u_tile$t] getBBox]
+  set tile_top [expr {max($tile_top, [um [$bbox yMax]])}]
+}
+set pitch [expr {[lindex $tile_pin_x 1] - [lindex $tile_pin_x 0]}]
+set tap_y [expr {$tile_top + 4 * $row_height}]
+set trunk_y [expr {$tile_top + 20 * $row_height}]
+puts [format "cts: trunk at y %.2f um, taps at y %.2f um, tile pitch %.2f um" $trunk_y $tap_y $pitch]
+
+# The net that the clock multiplexer drives
+set clk_mux_out [$block findITerm u_clk_mux/Y]
+if {$clk_mux_out eq "NULL" || [$clk_mux_out getNet] eq "NULL"} {
+  set core_net [$block findNet core_clk]
+} else {
+  set core_net [$clk_mux_out getNet]
+}
+if {$core_net eq "NULL"} {
+  error "cts: no core_clk net"
+}
+set driver {}
+set tile_loads {}
+set register_loads {}
+foreach iterm [$core_net getITerms] {
+  set name [[$iterm getInst] getName]
+  if {[$iterm isOutputSignal]} {
+    lappend driver $iterm
+  } elseif {[string match u_tile* $name]} {
+    lappend tile_loads $iterm
+  } else {
+    lappend register_loads $iterm
+  }
+}
+if {[llength $driver] != 1 || [llength $tile_loads] != 8} {
+  error "cts: core_clk has [llength $driver] drivers and [llength $tile_loads] tile pins"
+}
+
+set trunk_count 0
+proc add_buffer {name x y} {
+  set inst [odb::dbInst_create $::block $::trunk_master $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  incr ::trunk_count
+  return $inst
+}
+
+proc add_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Drive the loads from a new buffer at (x, y) on the net 'name'; return the
+# buffer's input pin
+proc drive {name x y loads} {
+  set inst [add_buffer $name $x $y]
+  set net [add_net ${name}_net]
+  [$inst findITerm Y] connect $net
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  return [$inst findITerm A]
+}
+
+# Segments: each of the top's registers joins the tile pin nearest in x
+for {set t 0} {$t < 8} {incr t} {
+  set segment($t) {}
+}
+foreach iterm $register_loads {
+  lassign [$iterm getAvgXY] found x y
+  set nearest 0
+  for {set t 1} {$t < 8} {incr t} {
+    if {abs([um $x] - [lindex $tile_pin_x $t]) < abs([um $x] - [lindex $tile_pin_x $nearest])} {
+      set nearest $t
+    }
+  }
+  lappend segment($nearest) $iterm
+}
+set segment_nets {}
+set segment_pins {}
+for {set t 0} {$t < 8} {incr t} {
+  set x [lindex $tile_pin_x $t]
+  set names {}
+  foreach iterm $segment($t) {
+    lappend names [$iterm getName]
+  }
+  dict set segment_pins $t $names
+  set root($t) [drive clk_segment${t}_root [expr {$x + 2.0}] $tap_y $segment($t)]
+  lappend segment_nets clk_segment${t}_root_net
+  puts "cts: segment $t has [llength $segment($t)] registers"
+}
+
+# Leaves: one above each tile pin, driving the pin and its segment's root
+for {set t 0} {$t < 8} {incr t} {
+  set x [lindex $tile_pin_x $t]
+  set tile_pin [$block findITerm u_tile$t/clk]
+  set leaf($t) [drive clk_trunk_leaf$t [expr {$x - 2.0}] $tap_y [list $tile_pin $root($t)]]
+}
+
+# A branch from (x0) to the nodes below it, with a repeater every half
+# pitch, the last one at the branch's end
+proc branch {name x_from x_to loads} {
+  set steps [expr {max(1, round(abs($x_to - $x_from) / ($::pitch / 2.0)))}]
+  set pin [drive ${name}_$steps $x_to $::trunk_y $loads]
+  for {set s [expr {$steps - 1}]} {$s >= 1} {incr s -1} {
+    set x [expr {$x_from + ($x_to - $x_from) * $s / double($steps)}]
+    set pin [drive ${name}_$s $x $::trunk_y [list $pin]]
+  }
+  return $pin
+}
+
+set x_pin $tile_pin_x
+# Third level: one node between each pair of tiles
+for {set k 0} {$k < 4} {incr k} {
+  set x3($k) [expr {([lindex $x_pin [expr {2 * $k}]] + [lindex $x_pin [expr {2 * $k + 1}]]) / 2.0}]
+  set node3($k) [drive clk_trunk_n3_$k $x3($k) $trunk_y [list $leaf([expr {2 * $k}]) $leaf([expr {2 * $k + 1}])]]
+}
+# Second level: one node between each pair of third-level nodes
+for {set j 0} {$j < 2} {incr j} {
+  set x2($j) [expr {($x3([expr {2 * $j}]) + $x3([expr {2 * $j + 1}])) / 2.0}]
+  set loads {}
+  foreach k [list [expr {2 * $j}] [expr {2 * $j + 1}]] {
+    # the node3 buffer is the branch's last stage; repeaters lead to it
+    set steps [expr {max(1, round(abs($x3($k) - $x2($j)) / ($pitch / 2.0)))}]
+    set pin $node3($k)
+    for {set s [expr {$steps - 1}]} {$s >= 1} {incr s -1} {
+      set x [expr {$x2($j) + ($x3($k) - $x2($j)) * $s / double($steps)}]
+      set pin [drive clk_trunk_b3_${k}_$s $x $trunk_y [list $pin]]
+    }
+    lappend loads $pin
+  }
+  set node2($j) [drive clk_trunk_n2_$j $x2($j) $trunk_y $loads]
+}
+# Root: in the middle, with repeaters to the second-level nodes
+set x1 [expr {($x2(0) + $x2(1)) / 2.0}]
+set loads {}
+foreach j {0 1} {
+  set steps [expr {max(1, round(abs($x2($j) - $x1) / ($pitch / 2.0)))}]
+  set pin $node2($j)
+  for {set s [expr {$steps - 1}]} {$s >= 1} {incr s -1} {
+    set x [expr {$x1 + ($x2($j) - $x1) * $s / double($steps)}]
+    set pin [drive clk_trunk_b2_${j}_$s $x $trunk_y [list $pin]]
+  }
+  lappend loads $pin
+}
+set root_input [drive clk_trunk_root $x1 $trunk_y $loads]
+$root_input connect $core_net
+set left {}
+foreach iterm [$core_net getITerms] {
+  if {![$iterm isOutputSignal] && $iterm ne $root_input} {
+    lappend left [$iterm getName]
+  }
+}
+if {[llength $left]} {
+  error "cts: core_clk still drives [llength $left] pins besides the trunk: [lrange $left 0 4]"
+}
+puts "cts: trunk of $trunk_count $trunk_cell, root at x [format %.2f $x1] um"
+
+# axi_clk: the tree builder's tree for the AXI registers is two stages
+# deep, and delay stages alone that bring it to the clk tree at SS leave it
+# about 100 ps early at FF, since a chain of small buffers slows more from
+# FF to SS than the trunk's strong buffers and wires do. So axi_clk first
+# runs through a chain like the trunk: nine stages of the same buffer, one
+# every half tile pitch, out along the band and back to the registers.
+set axi_net [$block findNet slave_clk]
+if {$axi_net eq "NULL"} {
+  error "cts: no slave_clk net"
+}
+set axi_loads {}
+set sum_x 0.0
+foreach iterm [$axi_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  set sum_x [expr {$sum_x + [um $x]}]
+  lappend axi_loads $iterm
+}
+if {![llength $axi_loads]} {
+  error "cts: slave_clk has no loads"
+}
+set x_axi [expr {$sum_x / [llength $axi_loads]}]
+set axi_out_y [expr {$trunk_y + 4 * $row_height}]
+set axi_back_y [expr {$trunk_y + 8 * $row_height}]
+set axi_step [expr {$pitch / 2.0}]
+if {$x_axi > [um [[$block getDieArea] xMax]] / 2.0} {
+  set axi_step [expr {-$axi_step}]
+}
+# Stage 9 drives the registers; stages 1 to 5 run out on one row, 6 to 9
+# back on another
+set axi_offsets {0 1 2 3 4 3 2 1 0}
+set axi_rows [list $axi_out_y $axi_out_y $axi_out_y $axi_out_y $axi_out_y \
+  $axi_back_y $axi_back_y $axi_back_y $axi_back_y]
+set pin [drive clk_axi_chain_9 $x_axi $axi_back_y $axi_loads]
+for {set i 8} {$i >= 1} {incr i -1} {
+  set x [expr {$x_axi + $axi_step * [lindex $axi_offsets [expr {$i - 1}]]}]
+  set pin [drive clk_axi_chain_$i $x [lindex $axi_rows [expr {$i - 1}]] [list $pin]]
+}
+$pin connect $axi_net
+puts [format "cts: axi_clk chain of 9 %s from x %.2f um" $trunk_cell $x_axi]
+
+# Legalize the trunk and the chain, then hold them in place
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clk_trunk_* [$inst getName]] || [string match clk_segment*_root [$inst getName]] ||
+      [string match clk_axi_chain_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Build the local trees of the segments and the axi_clk tree
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets \
+  -clk_nets [concat $segment_nets clk_axi_chain_9_net]
 set_propagated_clock [all_clocks]
 
 # Legalize the tree's buffers
@@ -31,23 +273,42 @@ estimate_parasitics -placement
 report_tile_slack tree
 report_top_clock tree
 
-# The tree builder balances each tree alone, so the last steps are by hand
-# at SS: the eight tile pins to the latest of them, the top's registers to
-# the tiles' registers, and the axi_clk tree to the clk tree, since the two
-# clocks are in phase at their ports.
+# Balancing by hand at SS: the eight tile pins to the latest of them, each
+# segment's registers to its tile's registers, and the axi_clk tree to the
+# clk tree, since the two clocks are in phase at their ports.
+proc arrival_at {pin_name clock} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "cts: no pin $pin_name"
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set arrival [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $arrival $clock slow]} {
+    error "cts: $pin_name has no $clock arrival at slow"
+  }
+  return [sta::time_sta_ui [dict get $arrival $clock slow]]
+}
+
 proc tile_pin_arrival {tile} {
   sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins u_tile$tile/clk] vertices] 0]
-  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]]
+  return [arrival_at u_tile$tile/clk clk]
+}
+
+proc segment_arrival {t} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set pins [dict get $::segment_pins $t]
+  foreach name $pins {
+    set sum [expr {$sum + [arrival_at $name clk]}]
+  }
+  return [expr {$sum / [llength $pins]}]
 }
 
 proc net_loads {net_name} {
   set loads {}
   foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
-    if {[$iterm isInputSignal] || [$iterm isClocked] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      if {![$iterm isOutputSignal]} {
-        lappend loads [get_pins [$iterm getName]]
-      }
+    if {![$iterm isOutputSignal]} {
+      lappend loads [get_pins [$iterm getName]]
     }
   }
   if {![llength $loads]} {
@@ -56,19 +317,22 @@ proc net_loads {net_name} {
   return $loads
 }
 
-# Insert delay buffers ahead of the load pins until the measure reaches
-# the target. After the first buffer, as many go in at once as the
-# measured step allows, because every measure times the whole design.
-proc delay_loads {label loads cell measure target} {
+# Insert delay buffers ahead of the load pins until the measure comes
+# within half a buffer of the target. After the first buffer, as many go
+# in at once as the measured step allows, because every measure times the
+# whole design.
+proc delay_loads {label loads cell measure target {location {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  lassign [[$block findITerm [get_full_name [lindex $loads 0]]] getAvgXY] found x y
-  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  if {![llength $location]} {
+    lassign [[$block findITerm [get_full_name [lindex $loads 0]]] getAvgXY] found x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
   set count 0
-  set step 0.0
+  set step 20.0
   set value [eval $measure]
-  while {$value < $target} {
-    set batch [expr {$step > 0 ? max(1, int(($target - $value) / $step)) : 1}]
+  while {$target - $value > $step / 2} {
+    set batch [expr {$count ? max(1, round(($target - $value) / $step)) : 1}]
     if {$count + $batch > 80} {
       error "cts: $label still at $value ps after $count delay buffers, target $target ps"
     }
@@ -85,18 +349,18 @@ proc delay_loads {label loads cell measure target} {
   puts [format "cts: %s delayed by %d %s to %.1f ps (target %.1f ps)" $label $count $cell $value $target]
 }
 
-# Balance the tile pins
+# Balance the tile pins, which the trunk leaves within a few picoseconds
 set latest 0.0
 for {set t 0} {$t < 8} {incr t} {
   set latest [expr {max($latest, [tile_pin_arrival $t])}]
 }
 for {set t 0} {$t < 8} {incr t} {
-  delay_loads tile${t}_clk [get_pins u_tile$t/clk] BUFx2_ASAP7_75t_R "tile_pin_arrival $t" [expr {$latest - 3.0}]
+  delay_loads tile${t}_clk [get_pins u_tile$t/clk] BUFx2_ASAP7_75t_R "tile_pin_arrival $t" $latest
 }
 
-# Balance the top's registers against the tiles' registers. The tile's
-# view gives the earliest and latest register after its clk pin, and the
-# port budgets count from the middle of the two, as the tile's mean.
+# Balance each segment against its tile's registers. The tile's view gives
+# the earliest and latest register after its clk pin, and the port budgets
+# count from the middle of the two, as the tile's mean.
 set view [open $::env(TOP_TILE_LIB)]
 set text [read $view]
 close $view
@@ -107,13 +371,18 @@ foreach kind {min max} {
   }
 }
 set insertion [expr {($tree(min) + $tree(max)) / 2}]
-set tile_registers [expr {[tile_pin_arrival 0] + $insertion}]
-puts [format "cts: tile registers at %.1f ps (pin plus %.1f ps of insertion)" $tile_registers $insertion]
-delay_loads core_registers [net_loads core_clk_regs] BUFx2_ASAP7_75t_R "mean_clock_arrival clk slow" [expr {$tile_registers - 3.0}]
+for {set t 0} {$t < 8} {incr t} {
+  set tile_registers [expr {[tile_pin_arrival $t] + $insertion}]
+  puts [format "cts: tile %d registers at %.1f ps (pin plus %.1f ps of insertion)" $t $tile_registers $insertion]
+  if {[llength [dict get $segment_pins $t]]} {
+    delay_loads segment$t [get_pins clk_segment${t}_root/A] BUFx2_ASAP7_75t_R "segment_arrival $t" \
+      $tile_registers [list [expr {[lindex $tile_pin_x $t] + 4.0}] $tap_y]
+  }
+}
 
 # Balance the axi_clk tree against the clk tree
 set core_mean [mean_clock_arrival clk slow]
-delay_loads slave_registers [net_loads slave_clk] BUFx2_ASAP7_75t_R "mean_clock_arrival axi_clk slow" [expr {$core_mean - 3.0}]
+delay_loads slave_registers [net_loads slave_clk] BUFx2_ASAP7_75t_R "mean_clock_arrival axi_clk slow" $core_mean
 detailed_placement
 estimate_parasitics -placement
 report_top_clock balanced
@@ -128,9 +397,12 @@ report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/tree_hol
 report_checks -path_delay max -group_path_count 20 -digits 1 > $reports/tree_setup_paths.txt
 write_db $out/4_1_tree.odb
 
-# Repair setup, then hold at both corners, with the same margin as the tile
+# Repair setup, then hold at both corners, with the same margin as the tile.
+# Most hold misses are on scan links, QN straight to SI, between registers
+# on different branches, where the derates take up to 17 ps at FF; the
+# default cap of 20% of the instances stopped the repair short of them.
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 6 -max_buffer_percent 60
 
 # Legalize and check
 detailed_placement

@@ -23,14 +23,19 @@ foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENT) {
 
 # Route globally
 pin_access
-global_route -congestion_report_file $reports/congestion.rpt -verbose
+# Layers are assigned with their resistance in view, and the most critical
+# tenth of the nets first. Without that, the scan links from the north
+# middle to tile 0 ran 80 um a stage on M2 (46 ohm/um against 19 on M5)
+# and missed setup by 62 ps in mode func after repair.
+global_route -congestion_report_file $reports/congestion.rpt -critical_nets_percentage 10 \
+  -resistance_aware -verbose
 estimate_parasitics -global_routing
 report_tile_slack global_route
 
 # Repair what global routing's wires broke, then reroute the changed nets
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 6 -max_buffer_percent 60
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
