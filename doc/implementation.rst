@@ -350,6 +350,14 @@ for the top, tried first, put the top's registers anywhere from 550 to
 356 to 361 ps and the top's registers at 448 to 484 ps before balancing
 (run ``top_cts``).
 
+The top routes signals on M2 to M7 and the clock on M5 to M7; over the
+tiles only M7 is free. Global routing assigns layers with their resistance
+in view and the most critical tenth of the nets first: with the stock
+assignment the scan links from the north middle to tile 0 ran 80 um a
+stage on M2 (46 ohm/um, against 19 on M5) and missed setup by 62 ps in mode
+func. Hold repair may add buffers up to 60% of the instance count, since
+the scan links between registers on different branches need about 5,000.
+
 The top's grid joins the tiles' M6 straps from M7, in a macro grid whose
 halo is one row tall. A halo of two rows took the vias off the first rail
 of the rows beside every tile, and the cells on it then dropped 3.2% of

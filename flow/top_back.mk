@@ -1,8 +1,10 @@
 # Top back end: clock trees, routing, final database and GDS
 
 TOP_BACK_THREADS := 8
-# Last detailed-route iteration (the router's own default is 64)
-TOP_DROUTE_END_ITER := 64
+# Last detailed-route iteration. The top's route stalls at about 1,300
+# violations in the edge rows (run top_route), so it ends after the
+# router's four main iterations until that is mended.
+TOP_DROUTE_END_ITER := 3
 TOP_TILE_FAST_LIB ?= $(TOP_TILE_DIR)/grs_tile_fast.lib
 TOP_SLOW_LIBS := $(TOP_PLACE_LIBS) $(TOP_TILE_LIB)
 TOP_FAST_LIBS := $(call asap7_copies,FF,L) $(call asap7_copies,FF,R) $(call asap7_copies,FF,SL) $(TOP_TILE_FAST_LIB)

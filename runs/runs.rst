@@ -88,3 +88,73 @@ not give. Each record is in this folder under the name in the first column.
      - -
      - 45,137 cells, 2.5% SLVT
      - SLVT tree with ICGx2_SL gates; detailed route not finished
+   * - ``top_cts``
+     - d484a0a
+     - top clock trunk and global route, on the tile's global-route views
+     - +19.2
+     - 0
+     - +2.4 (FF)
+     - 0
+     - -
+     - 20,054 top cells, 1.3% SLVT
+     - trunk adopted: tile pins within 5 ps, top registers within 39 ps; resistance-aware layers
+   * - ``tile_route``
+     - d484a0a
+     - tile detailed route, fill, final views
+     - +15.6 (view)
+     - 0
+     - +2.8 (FF view)
+     - -
+     - 0
+     - 45,137 cells, 60% of the core
+     - routed clean in 3 h 20 min at 11 threads
+   * - ``signoff_tile``
+     - d484a0a
+     - ``signoff run`` of the tile, every check
+     - +15.4
+     - 0
+     - +1.5 (FF)
+     - -
+     - 0
+     - 6,109 um2 cells, 17.4 mW, IR 0.31%
+     - SIGNOFF FAIL: mutants, lvs (wells), electrical (slew); structure mended after
+   * - ``own_checks``
+     - d484a0a
+     - project checks on the final layouts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - tile SLVT 2.50%, utilization 53.99%
+     - all pass but flat timing; top SLVT 1.27%, channels 9.936 um, IR 2.31% worst, scan shift on 32 chains
+   * - ``top_route``
+     - d484a0a
+     - top detailed route (end iteration 3), final, GDS
+     - -
+     - -
+     - -
+     - -
+     - 1,400
+     - 356,307 um of wire
+     - 1,374 violations at the edge rows against supply; cause to be tried
+   * - ``flat_timing``
+     - d484a0a
+     - both final netlists and SPEF, both modes, SS and FF
+     - -43.7
+     - -90.3
+     - -5.1 (FF func), -48.2 (SS shift)
+     - -
+     - -
+     - -
+     - FAIL: the tile-0 wrap path, scan links to tile 0, top hold
+   * - ``signoff_top``
+     - d484a0a
+     - ``signoff run`` of the top, every check
+     - -50.4
+     - -50.4
+     - -4.8 (FF)
+     - -
+     - @@TOPDRC@@
+     - @@TOPAREA@@
+     - @@TOPVERDICT@@

@@ -148,9 +148,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set parts ""
   if {$design eq "grs_top"} {
-    set expected {top tile0 tile1 tile2 tile3 tile4 tile5 tile6 tile7}
-    if {$owners ne $expected} {
-      fail "chain $chain: runs through $owners, not $expected"
+    # Tiles 0 to 7 in order, with the top's share once, on the link between
+    # the two tiles its strip lies between (or before tile 0 or after
+    # tile 7), as the stitching puts it
+    set tiles [lsearch -all -inline -not -exact $owners top]
+    set shares [llength [lsearch -all -exact $owners top]]
+    if {$tiles ne {tile0 tile1 tile2 tile3 tile4 tile5 tile6 tile7} || $shares != 1} {
+      fail "chain $chain: runs through $owners, not tiles 0 to 7 in order with one share of the top's registers"
     }
     set parts " ([join $counts { + }])"
   }

@@ -23,6 +23,27 @@ synth = "build/grs_top/1_synth.v"
 odb = "build/grs_top/6_final.odb"
 gds = "build/grs_top/6_final.gds"
 
+# Scan chains are stitched after global placement, through the top's
+# registers and the tiles; scan_en stays low in func
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the scan chains by location after global placement"
+
+# The slave answers only OKAY or SLVERR, so bit 0 of each response is 0
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY (00) or SLVERR (10), so bit 0 is always 0"
+
+# Addresses are byte addresses of 32-bit registers; bits 1:0 are ignored
+# (interface, AXI4-Lite slave)
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "address bits 1:0 select a byte within a 32-bit register and are ignored"
+
 [[macro]]
 name = "grs_tile"
 lef = "$tile/grs_tile.lef"
