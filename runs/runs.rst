@@ -155,6 +155,6 @@ not give. Each record is in this folder under the name in the first column.
      - -50.4
      - -4.8 (FF)
      - -
-     - @@TOPDRC@@
-     - @@TOPAREA@@
-     - @@TOPVERDICT@@
+     - 1,400 (router)
+     - 20,054 top cells
+     - not ended at landing: 15 checks pass; equiv, rtl, electrical, slack, lvs, routing fail (structure mended); drc, ir, levels unfinished

@@ -86,6 +86,9 @@ Open, each with its figure (the `signoff` items stand in `signoff/pending`):
   70% needed); the survivors are listed in `signoff_tile`.
 - Tile `lvs`: two n-well pieces in the top and bottom rows reach no tap.
 - Tile `electrical`: five pins 3.5 ps over the 0.32 ns slew limit at FF.
+- The top's first full `signoff run` (run `signoff_top`) had not ended
+  when this commit was made: drc, ir and levels were still running, so the
+  top has no verdict yet; its finished checks are recorded.
 - The top's detailed route ends with 1,400 violations (end iteration 3),
   1,374 of them in the north and south edge rows between signals and the
   supply (run `top_route`); `signoff` finds the shorts in `lvs`.
