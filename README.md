@@ -12,12 +12,15 @@ track bus crosses every tile through two register stages.
 
 ![Routed tile](runs/grs_tile_layout.png)
 
-The routed tile (run `signoff_tile`), 146.88 x 73.44 um, M1 to M6.
+The routed tile (run `tile_route`, drawn by `scripts/layout_picture.py`
+from its GDS), 146.88 x 73.44 um: M2 grey, M3 blue, M4 red, M5 green,
+M6 orange.
 
 ![Routed top](runs/grs_top_layout.png)
 
-The routed top (run `signoff_top`), 1,254.96 x 88.56 um: eight tiles in a
-row under the band of the top's logic, with the bump-fed M7 to M9 grid.
+The routed top (run `top_route`), 1,254.96 x 88.56 um: eight tiles in a
+row under the band of the top's logic; M4 red, M5 green, M6 orange and
+the M7 straps blue.
 
 ## RTL freeze
 
@@ -67,8 +70,8 @@ Closed at this commit:
   budgets through `at_mean_arrival`.
 - Scan: 16 chains in the tile (382 or 383 flops each) and 16 at the top
   (about 143 of the top's flops each, then tiles 0 to 7), stitched by
-  location; `scan-sim-tile` shifts a pattern through every chain of the
-  final tile netlist (run `own_checks`).
+  location; `scan-sim-tile` and `scan-sim-top` shift a pattern through
+  every chain of the final netlists (run `own_checks`).
 - The tile's clock tree, routing and GDS: routed with no violation, and its
   first full `signoff run` (run `signoff_tile`) passes 22 checks, DRC,
   timing at every corner in both modes, IR and equivalence among them.
