@@ -41,10 +41,22 @@
       "tb/grs_tb.sv"
     ],
     "inc": [],
+    "seconds": 40,
     "instance": "dut.u_tile0",
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=r1_slot0",
+      "+test=r3_odd_even",
+      "+test=r6_tail",
+      "+test=frame_align",
+      "+test=config",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=ties",
+      "+test=fill_levels"
     ]
   },
   "spec": "doc/specification.rst",
