@@ -293,9 +293,21 @@ different branches.
 Global routing keeps back half of M2, 30% of M3 and 20% of M4 to M6 for
 detours. Signals use M2 to M6 and the clock M4 to M6, under the top's M7.
 Global and detailed routing are separate stages, so a failed detailed
-route restarts from ``5_1_grt.odb``. Fill goes in after routing, with
-fillers of all three threshold voltages, because the placer fills each gap
-with the implant of its neighbours.
+route restarts from ``5_1_grt.odb``.
+
+A scripted ECO follows on the routed tile (``5_3_eco.odb``). The routed
+wires are extracted in a session of their own, and every net with a load
+over 310 ps of slew at SS or FF, 97% of the kit's limit, gets a clone of
+its driver at the centre of its slow loads. The clone takes those loads
+and every other load nearer to it than to the driver. Only the clones are
+legalized, and the changed nets are routed again incrementally. On the
+first routed tile one placement buffer in the sorter drove 37 loads and
+reached 323.5 ps at FF.
+
+Fill goes in last, with fillers of all three threshold voltages, because
+the placer fills each gap with the implant of its neighbours. The track-bus
+keep-outs are removed first. The filler placer leaves a keep-out empty, and
+two n-well pieces among the track registers then reached no tap.
 
 The final stage renames the nets that share a name with an instance (the
 ``scan_en`` tree's branches), since no Verilog reader accepts the pair,
@@ -357,6 +369,22 @@ assignment the scan links from the north middle to tile 0 ran 80 um a
 stage on M2 (46 ohm/um, against 19 on M5) and missed setup by 62 ps in mode
 func. Hold repair may add buffers up to 60% of the instance count, since
 the scan links between registers on different branches need about 5,000.
+
+The rows stop 1.08 um inside the die at the north and south edges. The
+grid's M2 to M7 via stacks stand on every rail under the M7 straps, and on
+a rail next to the edge they left a port above them no room to turn
+aside: 1,374 of the first route's 1,400 violations lay in the two edge
+rows (run ``top_route``).
+
+Repair at the tree and at global routing keeps a setup margin of 25 ps and
+a hold margin of 12 ps, and global routing's repair keeps 20% slew and
+capacitance margins. The first routed top lost 70 ps of setup against
+global routing on the wrap's longest stage, 7 ps of hold at FF, and had 13
+pins over the slew limit. Hold from ``scan_en`` is repaired in a second
+pass with ``scan_en`` free and launched at the registers' mean ``clk``
+arrival, as mode shift launches it on ``scan_clk``. Under the func
+constraints ``scan_en`` is held low and its paths go untimed, and mode
+shift missed hold at the top's SE pins by 39 ps.
 
 The top's grid joins the tiles' M6 straps from M7, in a macro grid whose
 halo is one row tall. A halo of two rows took the vias off the first rail

@@ -53,17 +53,29 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.stamp $(TOP_SYNTH_LIBS)
 	@grep -E "cells$$|Chip area" $(TOP_DIR)/reports/synth_stat.txt | tail -2
 
 # Floorplan: tiles in one row, then ports over the tile pins, then the grid
-$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/1_synth.v flow/top/floorplan.tcl $(TOP_TILE_LEF)
+$(TOP_DIR)/2_1_floorplan.stamp: $(TOP_DIR)/1_synth.stamp FORCE
+	@$(STAMP) $@ $< flow/top/floorplan.tcl $(TOP_TILE_LEF)
+
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/2_1_floorplan.stamp $(TOP_DIR)/1_synth.v
 	$(call top_run,$(TOP_OPENROAD) flow/top/floorplan.tcl,2_1_floorplan)
 
-$(TOP_DIR)/2_2_pins.odb: $(TOP_DIR)/2_1_floorplan.odb flow/top/pins.tcl
+$(TOP_DIR)/2_2_pins.stamp: $(TOP_DIR)/2_1_floorplan.stamp FORCE
+	@$(STAMP) $@ $< flow/top/pins.tcl
+
+$(TOP_DIR)/2_2_pins.odb: $(TOP_DIR)/2_2_pins.stamp $(TOP_DIR)/2_1_floorplan.odb
 	$(call top_run,$(TOP_OPENROAD) flow/top/pins.tcl,2_2_pins)
 
-$(TOP_DIR)/2_3_pdn.odb: $(TOP_DIR)/2_2_pins.odb flow/top/pdn.tcl
+$(TOP_DIR)/2_3_pdn.stamp: $(TOP_DIR)/2_2_pins.stamp FORCE
+	@$(STAMP) $@ $< flow/top/pdn.tcl
+
+$(TOP_DIR)/2_3_pdn.odb: $(TOP_DIR)/2_3_pdn.stamp $(TOP_DIR)/2_2_pins.odb
 	$(call top_run,$(TOP_OPENROAD) flow/top/pdn.tcl,2_3_pdn)
 
 # Placement of the top's own cells around the fixed tiles
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_3_pdn.odb flow/top/place.tcl $(TOP_SDC) $(TOP_PLACE_LIBS) $(TOP_TILE_LIB)
+$(TOP_DIR)/3_place.stamp: $(TOP_DIR)/2_3_pdn.stamp FORCE
+	@$(STAMP) $@ $< flow/top/place.tcl $(TOP_SDC) $(TOP_TILE_LIB) "LIBS=$(TOP_PLACE_LIBS)"
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.stamp $(TOP_DIR)/2_3_pdn.odb
 	$(call top_run,$(TOP_OPENROAD) flow/top/place.tcl,3_place)
 	@grep -E "^(placement|timing):" $(TOP_DIR)/logs/3_place.log
 

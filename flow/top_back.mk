@@ -1,10 +1,9 @@
 # Top back end: clock trees, routing, final database and GDS
 
 TOP_BACK_THREADS := 8
-# Last detailed-route iteration. The top's route stalls at about 1,300
-# violations in the edge rows (run top_route), so it ends after the
-# router's four main iterations until that is mended.
-TOP_DROUTE_END_ITER := 3
+# Last detailed-route iteration, so that a route that stalls ends within
+# about two hours at 8 threads
+TOP_DROUTE_END_ITER := 12
 TOP_TILE_FAST_LIB ?= $(TOP_TILE_DIR)/grs_tile_fast.lib
 TOP_SLOW_LIBS := $(TOP_PLACE_LIBS) $(TOP_TILE_LIB)
 TOP_FAST_LIBS := $(call asap7_copies,FF,L) $(call asap7_copies,FF,R) $(call asap7_copies,FF,SL) $(TOP_TILE_FAST_LIB)
@@ -23,21 +22,31 @@ TOP_BACK_COMMON := flow/common/asap7.tcl flow/tile/corners.tcl flow/top/corners.
 # Clock trees, repair at SS and FF, detailed placement
 top-cts: $(TOP_DIR)/4_cts.odb
 
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/top/cts.tcl $(TOP_BACK_COMMON) $(TOP_SDC) $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS)
+$(TOP_DIR)/4_cts.stamp: $(TOP_DIR)/3_place.stamp FORCE
+	@$(STAMP) $@ $< flow/top/cts.tcl $(TOP_BACK_COMMON) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) \
+		"LIBS=$(TOP_SLOW_LIBS) $(TOP_FAST_LIBS)"
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.stamp $(TOP_DIR)/3_place.odb
 	$(call top_run,$(TOP_BACK_OPENROAD) flow/top/cts.tcl,4_cts)
 	@grep -E "^cts " $(TOP_DIR)/logs/4_cts.log
 
 # Global route and repair
 top-grt: $(TOP_DIR)/5_1_grt.odb
 
-$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/top/grt.tcl
+$(TOP_DIR)/5_1_grt.stamp: $(TOP_DIR)/4_cts.stamp FORCE
+	@$(STAMP) $@ $< flow/top/grt.tcl "LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)"
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.stamp $(TOP_DIR)/4_cts.odb
 	$(call top_run,$(TOP_BACK_OPENROAD) flow/top/grt.tcl,5_1_grt)
 	@grep -E "^(global_route|repaired) " $(TOP_DIR)/logs/5_1_grt.log
 
 # Detailed route and fill
 top-route: $(TOP_DIR)/5_route.odb
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb flow/top/droute.tcl
+$(TOP_DIR)/5_route.stamp: $(TOP_DIR)/5_1_grt.stamp FORCE
+	@$(STAMP) $@ $< flow/top/droute.tcl "END_ITER=$(TOP_DROUTE_END_ITER)"
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp $(TOP_DIR)/5_1_grt.odb
 	$(call top_run,$(TOP_BACK_OPENROAD) flow/top/droute.tcl,5_route)
 	@grep -E "^\[INFO DRT-0199\]" $(TOP_DIR)/logs/5_route.log | tail -1
 
@@ -47,10 +56,16 @@ top-final: $(TOP_DIR)/6_final.gds
 
 TOP_GDS_FILES := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_TILE_GDS)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb flow/top/final.tcl
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_route.stamp FORCE
+	@$(STAMP) $@ $< flow/top/final.tcl
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp $(TOP_DIR)/5_route.odb
 	$(call top_run,$(TOP_BACK_OPENROAD) flow/top/final.tcl,6_final)
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_TILE_GDS)
+$(TOP_DIR)/6_final_gds.stamp: $(TOP_DIR)/6_final.stamp FORCE
+	@$(STAMP) $@ $< $(TOP_TILE_GDS) $(TOP_TILE_LEF)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final_gds.stamp $(TOP_DIR)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 		--output $(TOP_DIR)/klayout.lyt --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(TOP_TILE_LEF) \
 		--reference-dir $(TOP_DIR)

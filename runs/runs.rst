@@ -157,4 +157,14 @@ not give. Each record is in this folder under the name in the first column.
      - -
      - 1,400 (router)
      - 20,054 top cells
-     - not ended at landing: 15 checks pass; equiv, rtl, electrical, slack, lvs, routing fail (structure mended); drc, ir, levels unfinished
+     - SIGNOFF FAIL, 20 checks pass; fail ir (feed points off the die), drc (70,315 V6 markers in the grid's via stacks, 1,134 at the edge rows), levels; open equiv, rtl, electrical, slack, lvs, routing
+   * - ``mutants_tile``
+     - 0b13b59
+     - ``signoff run --only lock,design,bench,mutants`` of the tile, twelve bench runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 30 of 30 and 18 of 20 caught (was 20 and 11)

@@ -1,112 +1,97 @@
 Top sign-off
 ============
 
-Run: ``signoff run signoff/grs_top.toml -j 8 --record`` (signoff 1.6d) on
-the layout of ``top_route`` with the tile's final views (``[vars] tile =
-build/grs_tile``), commit 4731f92's configuration but for the three
-``[[inserted]]`` and ``[[allow]]`` entries, which were added while it ran.
+Run ``signoff_top``: ``signoff run signoff/grs_top.toml -j 8 --record``
+(signoff 1.6d) on the layout of ``top_route`` with the tile's final views
+(``[vars] tile = build/grs_tile``), configuration of commit 0b13b59. The
+run took 1 hour 50 minutes, most of it in drc on a loaded machine, and was
+written to ``runs/signoff.csv``.
 
 .. code-block:: text
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 66 s
-   PASS  design       14 of 14 items passed, 76 s
-   FAIL  structure    4 of 6 items passed, 91 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  structure    7 of 7 items passed, 72 s
+   PASS  design       14 of 14 items passed, 77 s
    N/A   antenna      the kit has no antenna rules
-   FAIL  equiv        4 of 6 items passed, 189 s
-   PASS  placement    4 of 4 items passed, 380 s
-   PASS  bench        17 of 17 items passed, 509 s
-   PASS  crossings    4 of 4 items passed, 521 s
-   PASS  coverage     3 of 3 items passed, 524 s
-   PASS  gatesim      24 of 24 items passed, 565 s
-   PASS  grid         7 of 7 items passed, 623 s
-   PASS  parasitics   3 of 3 items passed, 651 s
-   PASS  corners      11 of 11 items passed, 652 s
-   FAIL  electrical   7 of 13 items passed, 656 s
-   FAIL  slack        25 of 30 items passed, 657 s
-   PASS  macros       7 of 7 items passed, 659 s
-   PASS  power        5 of 5 items passed, 661 s
-   FAIL  rtl          4 of 6 items passed, 1222 s
-   FAIL  lvs          5 of 7 items passed, 1664 s
-   FAIL  routing      4 of 22 items passed, 1906 s
-   PASS  exceptions   3 of 3 items passed, 2047 s
-   PASS  clocks       13 of 13 items passed, 2047 s
-   PASS  constrained  19 of 19 items passed, 2048 s
-   PASS  sdc          22 of 22 items passed, 2062 s
-   PASS  mutants      2 of 2 items passed, 2240 s
-
-   fail constant_output: 2 constant outputs not listed under [[allow]] what = "constant_output": s_axi_bresp[0], s_axi_rresp[0]
-   fail unread_input: 4 unread inputs not listed under [[allow]] what = "unread_input": s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1]
-   fail registers: 2290 of 2290 registers' next states differ from the synthesised netlist: s_axi_rdata[21], s_axi_rdata[22], s_axi_rdata[23], s_axi_rdata[24], s_axi_rdata[25] and 2285 more
-   fail macros: 16 of 5296 macro inputs differ from the synthesised netlist: u_tile7/scan_in[15], u_tile6/scan_in[12], u_tile6/scan_in[13], u_tile6/scan_in[14], u_tile5/scan_in[10] and 11 more
-   fail slew/func/SS: 13 pins over; worst _4057_/Y 0.4314 ns (at most 0.32), place13251/Y 0.3706 ns (at most 0.32)
-   fail slew/func/TT: 4 pins over; worst _4557_/A 0.3428 ns (at most 0.32), _6609_/D 0.3308 ns (at most 0.32)
-   fail slew/func/FF: 2 pins over; worst _4557_/A 0.3366 ns (at most 0.32), _5855_/A 0.3209 ns (at most 0.32)
-   fail slew/shift/SS: 13 pins over; worst _4057_/Y 0.4314 ns (at most 0.32), place13251/Y 0.3706 ns (at most 0.32)
-   fail slew/shift/TT: 4 pins over; worst _4557_/A 0.3428 ns (at most 0.32), _6609_/D 0.3308 ns (at most 0.32)
-   fail slew/shift/FF: 2 pins over; worst _4557_/A 0.3366 ns (at most 0.32), _5855_/A 0.3209 ns (at most 0.32)
-   fail setup/func/SS: -0.050408 ns (at least 0), u_tile0/seam_w_out_valid to _8045_/D; 1 of 8876 endpoints miss, by 0.05041 ns in all
-   fail hold/func/FF: -0.004848 ns (at least 0), _6353_/QN to _6041_/D; 18 of 8876 endpoints miss, by 0.0415 ns in all
-   fail hold/shift/SS: -0.038838 ns (at least 0), scan_en to _5930_/SE; 37 of 11166 endpoints miss, by 1.183 ns in all
-   fail hold/shift/TT: -0.033754 ns (at least 0), scan_en to _5936_/SE; 37 of 11166 endpoints miss, by 0.9811 ns in all
-   fail hold/shift/FF: -0.036052 ns (at least 0), scan_en to _5936_/SE; 55 of 11166 endpoints miss, by 0.962 ns in all
-   fail registers: 1808 of 1832 registers' next states differ from the RTL: s_axi_arready, s_axi_awready, s_axi_rvalid, s_axi_rdata[0], s_axi_rdata[5] and 1803 more
-   fail macros: 25 of 5296 macro inputs differ from the RTL: u_tile7/scan_in[15], u_tile6/scan_in[13], u_tile6/scan_in[14], u_tile5/scan_in[10], u_tile5/scan_in[11] and 20 more
-   fail wells: 16 n-wells reach no tap (fill every row): 489.456,76.41 um, 332.64,76.41 um, 959.904,76.41 um, 803.088,76.41 um, 803.088,5.67 um and 11 more
-   fail shorts: 1 shorts: VSS to clk to rst_n to s_axi_bready
-   fail rules/Lef58CutSpacingTable/V3: 31 in build/signoff/grs_top/routing/violations.txt: VSS and clk at 627.560 88.311 um, VSS and s_axi_wdata[8] at 623.302 88.311 um, VSS and s_axi_wdata[8] at 623.327 88.311 um and 28 more
-   fail rules/Lef58CutSpacingTable/V4: 191 in build/signoff/grs_top/routing/violations.txt: VSS and clk at 627.445 88.311 um, VSS and clk at 627.474 88.311 um, VSS and s_axi_wdata[4] at 623.414 88.311 um and 188 more
-   fail rules/Lef58CutSpacingTable/V5: 14 in build/signoff/grs_top/routing/violations.txt: VSS and trk_out[1026] at 636.138 88.313 um, VSS and trk_out[1049] at 649.074 88.313 um, VSS and trk_out[1096] at 674.994 88.313 um and 11 more
-   fail rules/Lef58CutSpacingTable/V6: 2 in build/signoff/grs_top/routing/violations.txt: VSS and scan_clk at 627.524 88.313 um, VSS and scan_clk at 627.558 88.313 um
-   fail rules/Lef58EolKeepOut/M3: 2 in build/signoff/grs_top/routing/violations.txt: VSS and net2155 at 622.904 84.486 um, VSS and s_axi_wstrb[3] at 622.904 88.311 um
-   fail rules/Lef58EolKeepOut/M4: 14 in build/signoff/grs_top/routing/violations.txt: VSS and s_axi_bready at 622.905 88.311 um, VSS and s_axi_wdata[4] at 623.414 88.311 um, VSS and s_axi_wstrb[3] at 622.901 88.311 um and 11 more
-   fail rules/Lef58EolKeepOut/M5: 104 in build/signoff/grs_top/routing/violations.txt: VSS and s_axi_wdata[4] at 623.414 88.286 um, VSS and s_axi_wdata[4] at 623.414 88.309 um, VSS and s_axi_wdata[4] at 623.414 88.313 um and 101 more
-   fail rules/Lef58EolKeepOut/M6: 2 in build/signoff/grs_top/routing/violations.txt: VSS and s_axi_wstrb[2] at 632.054 88.319 um, VSS and trk_out[1689] at 1033.816 88.319 um
-   fail rules/Lef58SpacingEndOfLine/M5: 226 in build/signoff/grs_top/routing/violations.txt: VSS and trk_in[1005] at 610.092 0.235 um, VSS and trk_in[1013] at 614.652 0.235 um, VSS and trk_in[1020] at 618.780 0.235 um and 223 more
-   fail rules/Metal_Spacing/M3: 33 in build/signoff/grs_top/routing/violations.txt: VSS and clk at 627.561 88.311 um, VSS and net15637 at 316.341 66.126 um, VSS and net15637 at 316.449 53.754 um and 30 more
-   fail rules/Metal_Spacing/M4: 105 in build/signoff/grs_top/routing/violations.txt: VSS and clk at 627.513 88.311 um, VSS and s_axi_bready at 622.905 88.311 um, VSS and s_axi_wdata[4] at 623.414 88.311 um and 102 more
-   fail rules/Metal_Spacing/M5: 368 in build/signoff/grs_top/routing/violations.txt: VSS and s_axi_bready at 622.894 88.313 um, VSS and s_axi_bresp[0] at 632.054 88.290 um, VSS and s_axi_wdata[4] at 623.414 88.313 um and 365 more
-
-   (no verdict yet: drc, ir, levels, goals, faults and record were still
-   running, 51 minutes in, when this record was written)
-
-Figures
--------
-
-.. code-block:: text
-
-   report.json is written at the run's end, which this record does not
-   reach; the figures above are those that the finished checks printed
-
-Checks run again with the entries added
----------------------------------------
-
-``signoff run signoff/grs_top.toml --only structure,equiv,rtl -j 3 --out
-build/signoff_top_logic``:
-
-.. code-block:: text
-
-   PASS  structure    7 of 7 items passed, 60 s
-   FAIL  equiv        5 of 6 items passed, 71 s
-         fail macros: 16 of 5296 macro inputs differ from the synthesised netlist: u_tile7/scan_in[15], ...
-   FAIL  rtl          3 of 6 items passed, 105 s
-         fail outputs: 2 of 2425 outputs differ from the RTL: s_axi_bresp[1], s_axi_rresp[1]
-         fail registers: 97 of 2202 registers' next states differ from the RTL: s_axi_arready, ...
-         fail macros: 25 of 5296 macro inputs differ from the RTL: u_tile7/scan_in[15], ...
-
-With the scan ports listed, the registers' next states equal the
-synthesized netlist's. What stays: the tile ``scan_in`` pins that the
-stitching rewires, and in ``rtl`` 97 registers of the AXI slave and bit 1
-of both responses, with ``u_tile7``'s ``cfg_write``, ``frame_start`` and
-``rst_n`` unmatched as cut points; not yet analysed.
+   PASS  crossings    4 of 4 items passed, 120 s
+   PASS  placement    4 of 4 items passed, 417 s
+   PASS  bench        17 of 17 items passed, 419 s
+   PASS  coverage     3 of 3 items passed, 445 s
+   PASS  parasitics   3 of 3 items passed, 474 s
+   OPEN  electrical   7 of 13 items passed, 479 s
+   PASS  corners      11 of 11 items passed, 479 s
+   OPEN  slack        25 of 30 items passed, 480 s
+   PASS  gatesim      24 of 24 items passed, 483 s
+   OPEN  equiv        5 of 6 items passed, 493 s
+   PASS  grid         7 of 7 items passed, 606 s
+   PASS  power        5 of 5 items passed, 942 s
+   ERROR ir           0 of 2 items passed, 946 s
+   PASS  macros       7 of 7 items passed, 951 s
+   OPEN  lvs          5 of 7 items passed, 1769 s
+   OPEN  routing      4 of 22 items passed, 2084 s
+   PASS  exceptions   3 of 3 items passed, 2451 s
+   PASS  clocks       13 of 13 items passed, 2452 s
+   PASS  constrained  19 of 19 items passed, 2453 s
+   PASS  sdc          22 of 22 items passed, 2470 s
+   PASS  mutants      2 of 2 items passed, 2656 s
+   OPEN  rtl          3 of 6 items passed, 2815 s
+   FAIL  drc          3 of 13 items passed, 6508 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL grs_top (not signed off): 20 passed; failed: ir, drc, levels;
+   open: equiv, rtl, routing, lvs, slack, electrical
 
 Misses
 ------
 
-Every failing item stands in ``signoff/pending``. The routing and LVS
-shorts are the router's 1,400 violations of ``top_route``, all but 26 of
-them at the north and south edge rows against ``VSS`` or ``VDD``. The
-wells are the tile's own miss, in each of the eight instances. ``levels``
-fails while the tile's own run fails.
+``drc`` finds the router's edge-row violations of ``top_route`` again, and
+the grid's V6 arrays:
+
+.. code-block:: text
+
+   fail rule/M4.S.1: 166 of 'Min. vertical spacing between M4 : 24nm' at (627.51, 88.32) in grs_top, (627.51, 88.30) in grs_top, (623.41, 88.32) in grs_top and 163 more; stock blocks have none
+   fail rule/M5.AUX.3: 338 of 'M5 may not bend' at (622.94, 88.32) in grs_top, (622.97, 88.32) in grs_top, (623.04, 88.32) in grs_top and 335 more; stock blocks have none
+   fail rule/M5.S.1: 54 of 'Min. horizontal spacing between M5 : 24nm' at (623.40, 88.31) in grs_top, (623.42, 88.31) in grs_top, (632.06, 88.29) in grs_top and 51 more; stock blocks have none
+   fail rule/M5.S.2: 174 of 'Min. vertical spacing between M5 : 40nm' at (169.45, 0.23) in grs_top, (169.45, 0.24) in grs_top, (174.01, 0.23) in grs_top and 171 more; stock blocks have none
+   fail rule/M6.S.1: 120 of 'Min. vertical spacing between M6 : 32nm' at (627.26, 88.32) in grs_top, (627.26, 88.32) in grs_top, (622.99, 88.32) in grs_top and 117 more; stock blocks have none
+   fail rule/M7.AUX.3: 2 of 'M7 may not bend' at (627.52, 88.32) in grs_top, (627.55, 88.32) in grs_top; stock blocks have none
+   fail rule/V3.S.2: 48 of 'Min. corner-to-corner spacing between two V3 instances—both with a 5 nm M4 end-cap : 23nm' at (622.93, 88.31) in grs_top, (622.91, 88.31) in grs_top, (623.33, 88.31) ...
+   fail rule/V4.S.1-2-3: 217 of 'Min. spacing between V4 : 33nm' at (623.23, 88.31) in grs_top, (627.45, 88.31) in grs_top, (627.44, 88.31) in grs_top and 214 more; stock blocks have none
+   fail rule/V5.S.1-2-3: 15 of 'Min. spacing between V5 : 33nm' at (636.14, 88.31) in grs_top, (636.14, 88.31) in grs_top, (605.87, 88.31) in grs_top and 12 more; stock blocks have none
+   fail rule/V6.S.1-2-3: 70315 of 'Min. spacing between V6 : 45nm' at (623.16, 81.81) in grs_top, (623.16, 85.05) in grs_top, (623.16, 80.19) in grs_top and 70312 more; stock blocks have none ( ...
+
+The 70,315 V6 markers lie in pdngen's M2-to-M7 via stacks, whose V6 cuts
+stand 34 nm apart against the deck's 45. The next run spaces the stack's
+cuts 78 nm apart (``add_pdn_connect -cut_pitch 0.078``), as the tile macro
+grid's M6-to-M7 vias already were.
+
+``ir`` could not run:
+
+.. code-block:: text
+
+   error drop/VDD: power.sources: ['M9', 1276.7, 65.0] lies on no wire of VDD
+   error drop/VSS: power.sources: ['M9', 31.7, 85.0] lies on no wire of VSS
+
+The bump feed points in ``signoff/grs_top.toml`` had been written from an
+earlier, wider floorplan, so some lay beyond the die. They are written
+again by ``make top-bumps`` from the current grid.
+
+``levels`` fails because the tile's own run (``signoff_tile``) fails.
+``equiv`` differs only at the 16 tile ``scan_in`` pins that the stitching
+rewires; with those pins held at 0 in the ``[[inserted]]`` entry,
+``signoff run signoff/grs_top.toml --only equiv`` on the same layout passes
+(6 of 6 items).
+
+``rtl`` leaves 97 registers of the AXI slave and configuration fan-out and
+bit 1 of both responses without a match: the top's registers were named
+``_NNNN_`` by synthesis and matched only by their output nets, which port
+and repair buffers renamed. Synthesis now names every register after its
+RTL signal, as the tile's synthesis does.
+
+The timing, slew, LVS and routing misses are those of ``top_route``, listed
+in ``signoff/pending`` with their figures.

@@ -24,12 +24,15 @@ odb = "build/grs_top/6_final.odb"
 gds = "build/grs_top/6_final.gds"
 
 # Scan chains are stitched after global placement, through the top's
-# registers and the tiles; scan_en stays low in func
+# registers and the tiles; scan_en stays low in func. Stitching rewires the
+# tiles' scan_in pins to the top's strips, and a tile reads them only while
+# scan_en is high, as its own [[inserted]] entry states, so they are held
+# at 0 for the comparison.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow stitches the scan chains by location after global placement"
+reason = "the flow stitches the scan chains by location after global placement, through the top's registers and the tiles' scan_in pins"
 
 # The slave answers only OKAY or SLVERR, so bit 0 of each response is 0
 [[allow]]
@@ -377,33 +380,16 @@ sources.VDD = [
   ["M9", 1216.700, 25.000],
   ["M9", 1216.700, 30.000],
   ["M9", 1216.700, 35.000],
-  ["M9", 1276.700, 65.000],
-  ["M9", 1276.700, 70.000],
-  ["M9", 1276.700, 75.000],
-  ["M9", 1276.700, 80.000],
-  ["M9", 1276.700, 85.000],
-  ["M9", 1266.700, 65.000],
-  ["M9", 1266.700, 70.000],
-  ["M9", 1266.700, 75.000],
-  ["M9", 1266.700, 80.000],
-  ["M9", 1266.700, 85.000],
-  ["M9", 1316.700, 15.000],
-  ["M9", 1316.700, 20.000],
-  ["M9", 1316.700, 25.000],
-  ["M9", 1316.700, 30.000],
-  ["M9", 1316.700, 35.000],
 ]
 sources.VSS = [
   ["M9", 31.700, 65.000],
   ["M9", 31.700, 70.000],
   ["M9", 31.700, 75.000],
   ["M9", 31.700, 80.000],
-  ["M9", 31.700, 85.000],
   ["M9", 21.700, 65.000],
   ["M9", 21.700, 70.000],
   ["M9", 21.700, 75.000],
   ["M9", 21.700, 80.000],
-  ["M9", 21.700, 85.000],
   ["M9", 81.700, 15.000],
   ["M9", 81.700, 20.000],
   ["M9", 81.700, 25.000],
@@ -418,12 +404,10 @@ sources.VSS = [
   ["M9", 131.700, 70.000],
   ["M9", 131.700, 75.000],
   ["M9", 131.700, 80.000],
-  ["M9", 131.700, 85.000],
   ["M9", 121.700, 65.000],
   ["M9", 121.700, 70.000],
   ["M9", 121.700, 75.000],
   ["M9", 121.700, 80.000],
-  ["M9", 121.700, 85.000],
   ["M9", 181.700, 15.000],
   ["M9", 181.700, 20.000],
   ["M9", 181.700, 25.000],
@@ -438,12 +422,10 @@ sources.VSS = [
   ["M9", 231.700, 70.000],
   ["M9", 231.700, 75.000],
   ["M9", 231.700, 80.000],
-  ["M9", 231.700, 85.000],
   ["M9", 221.700, 65.000],
   ["M9", 221.700, 70.000],
   ["M9", 221.700, 75.000],
   ["M9", 221.700, 80.000],
-  ["M9", 221.700, 85.000],
   ["M9", 281.700, 15.000],
   ["M9", 281.700, 20.000],
   ["M9", 281.700, 25.000],
@@ -458,12 +440,10 @@ sources.VSS = [
   ["M9", 331.700, 70.000],
   ["M9", 331.700, 75.000],
   ["M9", 331.700, 80.000],
-  ["M9", 331.700, 85.000],
   ["M9", 321.700, 65.000],
   ["M9", 321.700, 70.000],
   ["M9", 321.700, 75.000],
   ["M9", 321.700, 80.000],
-  ["M9", 321.700, 85.000],
   ["M9", 381.700, 15.000],
   ["M9", 381.700, 20.000],
   ["M9", 381.700, 25.000],
@@ -478,12 +458,10 @@ sources.VSS = [
   ["M9", 431.700, 70.000],
   ["M9", 431.700, 75.000],
   ["M9", 431.700, 80.000],
-  ["M9", 431.700, 85.000],
   ["M9", 421.700, 65.000],
   ["M9", 421.700, 70.000],
   ["M9", 421.700, 75.000],
   ["M9", 421.700, 80.000],
-  ["M9", 421.700, 85.000],
   ["M9", 481.700, 15.000],
   ["M9", 481.700, 20.000],
   ["M9", 481.700, 25.000],
@@ -498,12 +476,10 @@ sources.VSS = [
   ["M9", 531.700, 70.000],
   ["M9", 531.700, 75.000],
   ["M9", 531.700, 80.000],
-  ["M9", 531.700, 85.000],
   ["M9", 521.700, 65.000],
   ["M9", 521.700, 70.000],
   ["M9", 521.700, 75.000],
   ["M9", 521.700, 80.000],
-  ["M9", 521.700, 85.000],
   ["M9", 581.700, 15.000],
   ["M9", 581.700, 20.000],
   ["M9", 581.700, 25.000],
@@ -518,12 +494,10 @@ sources.VSS = [
   ["M9", 631.700, 70.000],
   ["M9", 631.700, 75.000],
   ["M9", 631.700, 80.000],
-  ["M9", 631.700, 85.000],
   ["M9", 621.700, 65.000],
   ["M9", 621.700, 70.000],
   ["M9", 621.700, 75.000],
   ["M9", 621.700, 80.000],
-  ["M9", 621.700, 85.000],
   ["M9", 681.700, 15.000],
   ["M9", 681.700, 20.000],
   ["M9", 681.700, 25.000],
@@ -538,12 +512,10 @@ sources.VSS = [
   ["M9", 731.700, 70.000],
   ["M9", 731.700, 75.000],
   ["M9", 731.700, 80.000],
-  ["M9", 731.700, 85.000],
   ["M9", 721.700, 65.000],
   ["M9", 721.700, 70.000],
   ["M9", 721.700, 75.000],
   ["M9", 721.700, 80.000],
-  ["M9", 721.700, 85.000],
   ["M9", 781.700, 15.000],
   ["M9", 781.700, 20.000],
   ["M9", 781.700, 25.000],
@@ -558,12 +530,10 @@ sources.VSS = [
   ["M9", 831.700, 70.000],
   ["M9", 831.700, 75.000],
   ["M9", 831.700, 80.000],
-  ["M9", 831.700, 85.000],
   ["M9", 821.700, 65.000],
   ["M9", 821.700, 70.000],
   ["M9", 821.700, 75.000],
   ["M9", 821.700, 80.000],
-  ["M9", 821.700, 85.000],
   ["M9", 881.700, 15.000],
   ["M9", 881.700, 20.000],
   ["M9", 881.700, 25.000],
@@ -578,12 +548,10 @@ sources.VSS = [
   ["M9", 931.700, 70.000],
   ["M9", 931.700, 75.000],
   ["M9", 931.700, 80.000],
-  ["M9", 931.700, 85.000],
   ["M9", 921.700, 65.000],
   ["M9", 921.700, 70.000],
   ["M9", 921.700, 75.000],
   ["M9", 921.700, 80.000],
-  ["M9", 921.700, 85.000],
   ["M9", 981.700, 15.000],
   ["M9", 981.700, 20.000],
   ["M9", 981.700, 25.000],
@@ -598,12 +566,10 @@ sources.VSS = [
   ["M9", 1031.700, 70.000],
   ["M9", 1031.700, 75.000],
   ["M9", 1031.700, 80.000],
-  ["M9", 1031.700, 85.000],
   ["M9", 1021.700, 65.000],
   ["M9", 1021.700, 70.000],
   ["M9", 1021.700, 75.000],
   ["M9", 1021.700, 80.000],
-  ["M9", 1021.700, 85.000],
   ["M9", 1081.700, 15.000],
   ["M9", 1081.700, 20.000],
   ["M9", 1081.700, 25.000],
@@ -618,12 +584,10 @@ sources.VSS = [
   ["M9", 1131.700, 70.000],
   ["M9", 1131.700, 75.000],
   ["M9", 1131.700, 80.000],
-  ["M9", 1131.700, 85.000],
   ["M9", 1121.700, 65.000],
   ["M9", 1121.700, 70.000],
   ["M9", 1121.700, 75.000],
   ["M9", 1121.700, 80.000],
-  ["M9", 1121.700, 85.000],
   ["M9", 1181.700, 15.000],
   ["M9", 1181.700, 20.000],
   ["M9", 1181.700, 25.000],
@@ -638,25 +602,8 @@ sources.VSS = [
   ["M9", 1231.700, 70.000],
   ["M9", 1231.700, 75.000],
   ["M9", 1231.700, 80.000],
-  ["M9", 1231.700, 85.000],
   ["M9", 1221.700, 65.000],
   ["M9", 1221.700, 70.000],
   ["M9", 1221.700, 75.000],
   ["M9", 1221.700, 80.000],
-  ["M9", 1221.700, 85.000],
-  ["M9", 1281.700, 15.000],
-  ["M9", 1281.700, 20.000],
-  ["M9", 1281.700, 25.000],
-  ["M9", 1281.700, 30.000],
-  ["M9", 1281.700, 35.000],
-  ["M9", 1271.700, 15.000],
-  ["M9", 1271.700, 20.000],
-  ["M9", 1271.700, 25.000],
-  ["M9", 1271.700, 30.000],
-  ["M9", 1271.700, 35.000],
-  ["M9", 1321.700, 65.000],
-  ["M9", 1321.700, 70.000],
-  ["M9", 1321.700, 75.000],
-  ["M9", 1321.700, 80.000],
-  ["M9", 1321.700, 85.000],
 ]

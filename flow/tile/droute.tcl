@@ -18,16 +18,3 @@ if {![design_is_routed]} {
 # the sign-off's drc
 puts "route: [detailed_route_num_drvs] violations after detailed routing"
 write_db $out/5_2_droute.odb
-
-# Fill the rows with fillers of every Vt, since the placer fills each gap
-# with the implant of its neighbours. Fill goes in after routing because it
-# carries only the rails, and no decap cell is used, whose M1 could break
-# spacing to wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
-
-# Report area and save the routed tile
-report_design_area
-write_db $out/5_route.odb

@@ -46,3 +46,16 @@ proc report_top_clock {stage} {
     report_clock_skew -setup -scenes $corner -digits 1
   }
 }
+
+# Repair hold from scan_en to the scan flops as mode shift sees it. The func
+# constraints hold scan_en low, which leaves those paths untimed; here it is
+# freed and launched at the registers' mean clock arrival, as the shift
+# constraints launch it on scan_clk, whose tree is the same past the clock
+# multiplexers. Without this, shift missed hold by 39 ps at the top's SE pins.
+proc repair_shift_hold {margin} {
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+  set_input_delay {*}[at_mean_arrival clk] 0 $port
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 60
+  set_case_analysis 0 $port
+}

@@ -397,12 +397,13 @@ report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/tree_hol
 report_checks -path_delay max -group_path_count 20 -digits 1 > $reports/tree_setup_paths.txt
 write_db $out/4_1_tree.odb
 
-# Repair setup, then hold at both corners, with the same margin as the tile.
-# Most hold misses are on scan links, QN straight to SI, between registers
+# Repair setup, then hold at both corners, with the margins of global
+# routing. Most hold misses are on scan links, QN straight to SI, between registers
 # on different branches, where the derates take up to 17 ps at FF; the
 # default cap of 20% of the instances stopped the repair short of them.
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 6 -max_buffer_percent 60
+repair_timing -setup -setup_margin 25 -repair_tns 100
+repair_timing -hold -hold_margin 12 -max_buffer_percent 60
+repair_shift_hold 12
 
 # Legalize and check
 detailed_placement

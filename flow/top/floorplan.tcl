@@ -81,14 +81,19 @@ set south_margin [expr {2 * $step_y}]
 set band 10.8
 set die_width [round_up [expr {2 * $side_margin + 7 * $tile_pitch + $tile_width}] $step_x]
 set band_bottom [round_up [expr {$south_margin + $tile_height}] 0.27]
-set die_height [round_up [expr {$band_bottom + $band}] 0.54]
+
+# Keep the rows 1.08 um inside the die at the north and south edges. The
+# grid's via stacks sit on every rail under the M7 straps, and on the outer
+# rail they left the ports above them no room to turn aside (1,374 router
+# violations in the edge rows).
+set row 0.27
+set edge 1.08
+set die_height [round_up [expr {$band_bottom + $band + $edge - $row}] 0.54]
 puts [format "floorplan: die %.3f x %.3f um, channels %.3f um, band %.3f um, south margin %.3f um" \
   $die_width $die_height $channel [expr {$die_height - $band_bottom}] $south_margin]
 
-# Keep the outer rails one row inside the die, so that their vias are not cut at the edge
-set row 0.27
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $row $die_width [expr {$die_height - $row}]] -site asap7sc7p5t
+  -core_area [list 0 $edge $die_width [expr {$die_height - $edge}]] -site asap7sc7p5t
 source $::env(ASAP7)/openRoad/make_tracks.tcl
 
 # Place the tiles west to east, sector t in u_tile<t>

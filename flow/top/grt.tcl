@@ -33,9 +33,13 @@ estimate_parasitics -global_routing
 report_tile_slack global_route
 
 # Repair what global routing's wires broke, then reroute the changed nets
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 6 -max_buffer_percent 60
+# Margins: from this global route to the routed top, setup fell by 70 ps
+# on the wrap's longest stage, hold at FF by 7 ps, and 13 pins passed the
+# slew limit at SS (worst 0.43 ns)
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 25 -repair_tns 100
+repair_timing -hold -hold_margin 12 -max_buffer_percent 60
+repair_shift_hold 12
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

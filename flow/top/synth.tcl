@@ -64,6 +64,11 @@ setattr -set keep 1 {t:$dff}
 synth -top grs_top -flatten -run coarse:
 opt -purge
 
+# Name registers after the RTL signals that they hold. Named only by their
+# output nets, the registers behind port and repair buffers lost their match
+# with the RTL in sign-off's comparison.
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+
 # Map registers to DFFHQNx1
 dfflibmap -liberty $::env(TOP_DFF_LIB) {*}$dont_use
 opt
