@@ -295,18 +295,10 @@ detours. Signals use M2 to M6 and the clock M4 to M6, under the top's M7.
 Global and detailed routing are separate stages, so a failed detailed
 route restarts from ``5_1_grt.odb``.
 
-A scripted ECO follows on the routed tile (``5_3_eco.odb``). The routed
-wires are extracted in a session of their own, and every net with a load
-over 310 ps of slew at SS or FF, 97% of the kit's limit, gets a clone of
-its driver at the centre of its slow loads. The clone takes those loads
-and every other load nearer to it than to the driver. Only the clones are
-legalized, and the changed nets are routed again incrementally. On the
-first routed tile one placement buffer in the sorter drove 37 loads and
-reached 323.5 ps at FF.
-
-Fill goes in last, with fillers of all three threshold voltages, because
-the placer fills each gap with the implant of its neighbours. The track-bus
-keep-outs are removed first. The filler placer leaves a keep-out empty, and
+Fill goes in after routing, in a stage of its own (``5_route.odb``), with
+fillers of all three threshold voltages, because the placer fills each gap
+with the implant of its neighbours. The track-bus keep-outs are removed
+first. The filler placer leaves a keep-out empty, and
 two n-well pieces among the track registers then reached no tap.
 
 The final stage renames the nets that share a name with an instance (the

@@ -39,7 +39,7 @@ $(TILE_DIR)/5_1_grt.odb: $(TILE_DIR)/5_1_grt.stamp $(TILE_DIR)/4_cts.odb
 	$(call tile_run,$(TILE_BACK_OPENROAD) flow/tile/grt.tcl,5_1_grt)
 	@grep -E "^(global_route|repaired) " $(TILE_DIR)/logs/5_1_grt.log
 
-# Detailed route, slew ECO and fill
+# Detailed route and fill
 tile-route: $(TILE_DIR)/5_route.odb
 
 $(TILE_DIR)/5_2_droute.stamp: $(TILE_DIR)/5_1_grt.stamp FORCE
@@ -49,20 +49,10 @@ $(TILE_DIR)/5_2_droute.odb: $(TILE_DIR)/5_2_droute.stamp $(TILE_DIR)/5_1_grt.odb
 	$(call tile_run,$(TILE_BACK_OPENROAD) flow/tile/droute.tcl,5_2_droute)
 	@grep -E "^\[INFO DRT-0199\]" $(TILE_DIR)/logs/5_2_droute.log | tail -1
 
-# The ECO extracts the routed wires in a session of its own first
-$(TILE_DIR)/5_3_eco.stamp: $(TILE_DIR)/5_2_droute.stamp FORCE
-	@$(STAMP) $@ $< flow/tile/extract.tcl flow/tile/eco.tcl $(TILE_BACK_COMMON) $(TILE_SDC)
-
-$(TILE_DIR)/5_3_eco.odb: $(TILE_DIR)/5_3_eco.stamp $(TILE_DIR)/5_2_droute.odb
-	$(call tile_run,env EXTRACT_ODB=$(TILE_DIR)/5_2_droute.odb EXTRACT_SPEF=$(TILE_DIR)/5_3_eco_before.spef \
-		$(TILE_BACK_OPENROAD) flow/tile/extract.tcl,5_3_extract)
-	$(call tile_run,$(TILE_BACK_OPENROAD) flow/tile/eco.tcl,5_3_eco)
-	@grep -E "^eco: " $(TILE_DIR)/logs/5_3_eco.log
-
-$(TILE_DIR)/5_route.stamp: $(TILE_DIR)/5_3_eco.stamp FORCE
+$(TILE_DIR)/5_route.stamp: $(TILE_DIR)/5_2_droute.stamp FORCE
 	@$(STAMP) $@ $< flow/tile/fill.tcl
 
-$(TILE_DIR)/5_route.odb: $(TILE_DIR)/5_route.stamp $(TILE_DIR)/5_3_eco.odb
+$(TILE_DIR)/5_route.odb: $(TILE_DIR)/5_route.stamp $(TILE_DIR)/5_2_droute.odb
 	$(call tile_run,$(TILE_BACK_OPENROAD) flow/tile/fill.tcl,5_route)
 	@grep -E "^fill: " $(TILE_DIR)/logs/5_route.log
 

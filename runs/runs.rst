@@ -168,3 +168,13 @@ not give. Each record is in this folder under the name in the first column.
      - -
      - -
      - 30 of 30 and 18 of 20 caught (was 20 and 11)
+   * - ``tile_eco``
+     - 9346723
+     - tile fill without keep-outs; slew ECO by driver clones, stopped in detailed route
+     - -
+     - -
+     - -
+     - -
+     - 837 after the ECO's first iteration
+     - -
+     - wells mended by fill; the ECO rerouted the whole tile and was stopped, slew stays open
