@@ -72,7 +72,7 @@ test: $(TEST_STEPS)
 # step runs, and the target fails at the end if any of them failed.
 SIGNOFF_STEPS := tile-layout signoff-tile top-layout signoff-top \
 	check-vt-tile check-vt-top check-utilization check-channels xcheck \
-	scan-sim-tile scan-sim-top ir-tiles flat-timing
+	scan-sim-tile scan-sim-top scan-sim-top-bad ir-tiles flat-timing
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \

@@ -5,7 +5,7 @@ SCAN_SIM_TILE_NETLIST ?= build/grs_tile/6_final.v
 SCAN_SIM_TOP_NETLIST ?= build/grs_top/6_final.v
 SCAN_SIM_OPENROAD = openroad -no_init -no_splash -exit -threads 1
 
-.PHONY: scan-sim-tile scan-sim-top scan-sim-bad
+.PHONY: scan-sim-tile scan-sim-top scan-sim-bad scan-sim-top-bad
 
 # Run the simulation with its log in build/scan_sim: scan_sim_run(level,netlists)
 scan_sim_run = @mkdir -p $(SCAN_SIM_DIR); \
@@ -35,3 +35,23 @@ scan-sim-bad:
 			echo "scan-sim-bad: no failure names '$$fault', see $(SCAN_SIM_DIR)/bad.log"; exit 1; }; \
 		echo "scan-sim-bad: failed as expected on '$$fault'"; done
 	@echo "scan-sim-bad: the simulation failed the damaged netlist"
+
+# Damage a copy of the top netlist, whose chain 0 then runs through tile 3
+# before tile 2, and pass only when the order rule fails it
+SCAN_SIM_TILE_LEF ?= build/grs_tile/grs_tile.lef
+scan-sim-top-bad:
+	@mkdir -p $(SCAN_SIM_DIR)/top_bad
+	@test -s $(SCAN_SIM_TOP_NETLIST) || { echo "scan-sim-top-bad: no netlist $(SCAN_SIM_TOP_NETLIST)"; exit 1; }
+	env BAD_SOURCE=$(SCAN_SIM_TOP_NETLIST) BAD_TILE_LEF=$(SCAN_SIM_TILE_LEF) \
+		BAD_OUTPUT=$(SCAN_SIM_DIR)/top_bad/grs_top_bad.v \
+		$(SCAN_SIM_OPENROAD) tests/cases/scan_shift_top_bad.tcl > $(SCAN_SIM_DIR)/top_bad/damage.log 2>&1 || \
+		{ tail -n 5 $(SCAN_SIM_DIR)/top_bad/damage.log; exit 1; }
+	@grep '^bad: ' $(SCAN_SIM_DIR)/top_bad/damage.log
+	@if SCAN_SIM_OUT=$(SCAN_SIM_DIR)/top_bad/run scripts/scan_shift.sh top $(SCAN_SIM_DIR)/top_bad/grs_top_bad.v \
+		$(SCAN_SIM_TILE_NETLIST) > $(SCAN_SIM_DIR)/top_bad.log 2>&1; then \
+		echo "scan-sim-top-bad: the simulation passed a damaged netlist, see $(SCAN_SIM_DIR)/top_bad.log"; exit 1; fi
+	@grep -v '^#' tests/cases/scan_shift_top_bad.expected | while read -r fault; do \
+		grep -q -F -- "$$fault" $(SCAN_SIM_DIR)/top_bad.log || { \
+			echo "scan-sim-top-bad: no failure names '$$fault', see $(SCAN_SIM_DIR)/top_bad.log"; exit 1; }; \
+		echo "scan-sim-top-bad: failed as expected on '$$fault'"; done
+	@echo "scan-sim-top-bad: the simulation failed the damaged netlist"
