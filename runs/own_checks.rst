@@ -92,3 +92,39 @@ itself matched on all 16 chains in both runs.
 The IR figures are estimates from placement parasitics and the workload's
 activity, fed from the bumps; the tile's share (about 3.2 mV, 0.45%) is
 within its 0.6%, and every instance and rail within 3%.
+
+Top of ``top_route_edge``
+-------------------------
+
+The same checks on the top of ``top_route_edge`` (commit 9346723) with the
+filled tile of ``tile_eco``, run beside the top's sign-off run:
+
+.. code-block:: text
+
+   make check-vt-top
+   vt: SLVT 273 of 22306 cells, 1.22%, limit 32%
+   vt: PASS
+
+   make check-channels
+   channels: u_tile0 to u_tile1 9.936 um (each of the seven channels)
+   channels: PASS
+
+   make scan-sim-top
+   trace: 16 of 16 chains traced, 3199 to 3208 flops
+   tb: 0 of 16 chains mismatch
+   scan_shift: PASS
+
+   make scan-sim-top-bad
+   bad: tiles 2 and 3 swapped on chain 0
+   trace: FAIL chain 0: runs through tile0 top tile1 tile3 tile2 tile4 tile5 tile6 tile7, not tiles 0 to 7 in order with one share of the top's registers
+   scan-sim-top-bad: the simulation failed the damaged netlist
+
+   make ir-tiles
+   u_tile3  VDD      12.48      3.18     15.65      2.24  PASS
+   ir-tiles: PASS, worst 15.65 mV (2.24% of 0.70 V) at u_tile3 VDD, limit 21.00 mV
+
+``scan-sim-top-bad`` ran on the top of ``top_route``. The top's registers
+now carry their RTL names, so the IR check's activity reaches 2,288 of
+them (``ir-top VDD: activity on 4222 input ports and 2288 register and
+clock-gate outputs``); the report's note, which said otherwise, was
+corrected after this run.

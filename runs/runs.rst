@@ -178,3 +178,33 @@ not give. Each record is in this folder under the name in the first column.
      - 837 after the ECO's first iteration
      - -
      - wells mended by fill; the ECO rerouted the whole tile and was stopped, slew stays open
+   * - ``signoff_tile_fill``
+     - 81200cf
+     - ``signoff run`` of the tile, every check
+     - +15.4
+     - 0
+     - +1.5 (FF)
+     - -
+     - 0
+     - 45,137 cells, 6,108.9 um2
+     - SIGNOFF OPEN, 25 checks pass; open electrical (5 pins 3.5 ps over the slew limit at FF)
+   * - ``top_route_edge``
+     - 9346723
+     - top from synthesis to GDS, rows 1.08 um off the die edge, spaced grid cuts, repair margins
+     - +19.0 (global route)
+     - 0
+     - +9.8 (global route)
+     - 0
+     - 1
+     - 22,306 top cells
+     - edge rows clean; 1 M3 spacing violation left after 12 iterations
+   * - ``flat_timing_edge``
+     - 9346723
+     - both final netlists and SPEF, both modes, SS and FF
+     - -53.1
+     - -68.0
+     - -6.4 (FF func), -4.5 (FF shift)
+     - -
+     - -
+     - -
+     - FAIL: scan_in into tile 0, the wrap from tile 0, top hold at FF

@@ -18,9 +18,9 @@ M6 orange.
 
 ![Routed top](runs/grs_top_layout.png)
 
-The routed top (run `top_route`), 1,254.96 x 88.56 um: eight tiles in a
-row under the band of the top's logic; M4 red, M5 green, M6 orange and
-the M7 straps blue.
+The routed top (run `top_route_edge`), 1,254.96 x 89.64 um: eight tiles
+in a row under the band of the top's logic; M4 red, M5 green, M6 orange
+and the M7 straps blue.
 
 ## RTL freeze
 
@@ -32,29 +32,28 @@ At freeze the tile is 40,467 cells and 5,123.15 um2 after synthesis, and
 
 ## Targets and measured results
 
-Figures come from the runs named, each recorded in `runs/`. Both levels'
-layouts were built from commit d484a0a (RTL of the freeze, 1ea7ffe); the
-commits after it change the sign-off configuration, the scan trace's rule
-for the top, the top's default end iteration and documents, not the flow
-that built them. Only `signoff` figures are signed off, and neither level
-has SIGNOFF PASS yet.
+Figures come from the runs named, each recorded in `runs/`. The tile was
+built from commit d484a0a and filled again at 1ca56bb (run `tile_eco`);
+the top was built from commit 9346723 (run `top_route_edge`), both with
+the RTL of the freeze. Only `signoff` figures are signed off, and neither
+level has SIGNOFF PASS yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 clusters per tile per cycle | 4.000 | `signoff_tile` (bench `+test=workload`) |
-| Event latency | at most 16 cycles | 15 | `signoff_tile` |
-| Track bus | exactly 2 cycles | 2 | `signoff_tile` |
-| Core clock at SS | 1.0625 GHz, 0.63 V, 100 C | tile: +15.4 ps setup at SS, +1.5 ps hold at FF, extracted; top: -50.4 ps setup at SS (one path, tile 0 into the westward wrap), -4.8 ps hold at FF (18 endpoints), -38.8 ps hold in mode shift (`scan_en`), extracted; flat: -43.7 ps setup, -5.1 ps hold | `signoff_tile`, `signoff_top`, `flat_timing` |
-| Clock insertion | at most 300 ps from `clk` to any tile register at SS | about 525 ps (tile pins at 356 to 361 ps, plus 166 ps inside the tile), global-route estimate | `top_cts` |
-| SLVT share | at most 32% per level | tile 2.50% routed, top 1.27% routed | `own_checks` |
+| Throughput | 4 clusters per tile per cycle | 4.000 | `signoff_tile_fill` (bench `+test=workload`) |
+| Event latency | at most 16 cycles | 15 | `signoff_tile_fill` |
+| Track bus | exactly 2 cycles | 2 | `signoff_tile_fill` |
+| Core clock at SS | 1.0625 GHz, 0.63 V, 100 C | tile: +15.4 ps setup at SS, +1.5 ps hold at FF, extracted; top: -19.6 ps setup at SS, -7.1 ps hold at FF (32 endpoints), -5.2 ps hold in mode shift at FF, extracted; flat: -53.1 ps setup (`scan_in` into tile 0), -6.4 ps hold at FF | `signoff_tile_fill`, `signoff_top_edge`, `flat_timing_edge` |
+| Clock insertion | at most 300 ps from `clk` to any tile register at SS | about 525 ps (tile pins at 356 to 361 ps, plus 166 ps inside the tile), estimate after the tree | `top_cts`, `top_route_edge` |
+| SLVT share | at most 32% per level | tile 2.50% routed, top 1.22% routed | `own_checks`, `top_route_edge` |
 | Tile utilization | 54% | 53.99% of the core for the frozen netlist; 59.2% routed, with the tree, repair and taps | `own_checks` |
-| Channels | at most 10 um | 9.936 um | `own_checks` (`check-channels` on the routed top) |
-| Static IR drop | 3% at 1.25 x peak power per tile instance (tile share 0.6% at 1 x) | tile alone 0.31% (2.16 mV) at the workload's power; every tile instance at most 2.31% (16.20 mV, `u_tile3` VDD, top 13.02 plus tile 3.18) at 1.25 times, an estimate | `signoff_tile`, `own_checks` |
-| Tile size | about 27,000 cells, ceiling 54,000 | 40,467 synthesized, 45,137 routed | `signoff_tile` |
-| Top size | about 14,000 cells, ceiling 28,000 | 5,032 synthesized, 20,054 after global route (5,089 of them hold buffers) | `top_cts` |
-| Coverage | 90% of lines and branches | top 99.28% lines, 98.84% branches; tile 96.7% lines, 92.3% branches | `make test` (clean clone of 9409de5), `signoff_tile` |
-| Mutants | 85% and 70% caught | top 29 of 30, 18 of 20; tile bench 20 of 30, 11 of 20 | `make test` (clean clone of 9409de5), `signoff_tile` |
-| Tile DRC | none | 0 router violations, 0 in the kit's deck | `tile_route`, `signoff_tile` |
+| Channels | at most 10 um | 9.936 um | `top_route_edge` (`check-channels`) |
+| Static IR drop | 3% at 1.25 x peak power per tile instance (tile share 0.6% at 1 x) | tile alone 0.31% (2.16 mV) at the workload's power; every tile instance at most 2.24% (15.65 mV, `u_tile3` VDD, top 12.48 plus tile 3.18) at 1.25 times, an estimate; the top's own grid 0.96% in `signoff` | `signoff_tile_fill`, `own_checks`, `signoff_top_edge` |
+| Tile size | about 27,000 cells, ceiling 54,000 | 40,467 synthesized, 45,137 routed | `signoff_tile_fill` |
+| Top size | about 14,000 cells, ceiling 28,000 | 5,032 synthesized, 22,306 after global route (7,262 of them hold buffers) | `top_route_edge` |
+| Coverage | 90% of lines and branches | top 99.28% lines, 98.84% branches; tile 100% and 100% | `mutants_tile`, `signoff_tile_fill` |
+| Mutants | 85% and 70% caught | top 29 of 30, 18 of 20; tile 30 of 30, 18 of 20 | `make test` (clean clone of 81200cf), `signoff_tile_fill` |
+| DRC | none | tile: 0 router violations, 0 in the kit's deck; top: 1 router violation (M3 spacing); the kit's deck was still running | `signoff_tile_fill`, `signoff_top_edge` |
 
 ## Status
 
@@ -65,56 +64,50 @@ Closed at this commit:
 - Full RTL of both levels, frozen at 1ea7ffe.
 - The reference model and the self-checking testbench; `make test` runs
   `signoff run --only lock,design,bench,mutants,coverage` on the top and
-  `--only lock,design,bench` on the tile.
+  `--only lock,design,bench` on the tile. The tile's bench runs the top's
+  twelve tests and catches 30 of 30 mutants and 18 of 20 in control logic
+  (run `mutants_tile`).
 - SDC for both levels and both modes, with periods from one variable and
   budgets through `at_mean_arrival`.
 - Scan: 16 chains in the tile (382 or 383 flops each) and 16 at the top
   (about 143 of the top's flops each, then tiles 0 to 7), stitched by
   location; `scan-sim-tile` and `scan-sim-top` shift a pattern through
-  every chain of the final netlists (run `own_checks`).
-- The tile's clock tree, routing and GDS: routed with no violation, and its
-  first full `signoff run` (run `signoff_tile`) passes 22 checks, DRC,
-  timing at every corner in both modes, IR and equivalence among them.
+  every chain of the final netlists, and `scan-sim-top-bad` shows the
+  top's order rule failing a chain that runs through tile 3 before tile 2.
+- The tile: routed with no violation, filled with the track-bus keep-outs
+  removed, and `signoff run` gives SIGNOFF OPEN (run `signoff_tile_fill`):
+  25 checks pass, DRC, LVS, timing at every corner in both modes, IR,
+  equivalence, coverage and mutants among them, and only `electrical` is
+  open.
 - The top's clock trunk along the band: tile pins within 5 ps of each
-  other, the top's registers within 39 ps (run `top_cts`).
+  other, the top's registers within 39 ps (run `top_route_edge`).
+- The top's detailed route: the edge rows are clean once the rows stop
+  1.08 um inside the die (13,945 violations after the first iteration, 1
+  after the twelfth, against 1,400 that would not fall in `top_route`).
 - The project's own checks (`make xcheck`, `check-vt-*`,
   `check-utilization`, `check-channels`, `scan-sim-*`, `ir-tiles`,
   `flat-timing`), each seen to fail on a damaged input.
 - `make signoff`, which builds both levels from a clean checkout to GDS and
-  runs `signoff` and the project's checks.
+  runs `signoff` and the project's checks. Every stage of both levels is
+  redone when the content of its inputs changes.
 
 Open, each with its figure (the `signoff` items stand in `signoff/pending`):
 
-- Tile `mutants`: the tile's bench catches 20 of 30 and 11 of 20 (85% and
-  70% needed); the survivors are listed in `signoff_tile`.
-- Tile `lvs`: two n-well pieces in the top and bottom rows reach no tap.
-- Tile `electrical`: five pins 3.5 ps over the 0.32 ns slew limit at FF.
-- The top's first full `signoff run` (run `signoff_top`) had not ended
-  when this commit was made: drc, ir and levels were still running, so the
-  top has no verdict yet; its finished checks are recorded.
-- The top's detailed route ends with 1,400 violations (end iteration 3),
-  1,374 of them in the north and south edge rows between signals and the
-  supply (run `top_route`); `signoff` finds the shorts in `lvs`.
-- Top timing (run `signoff_top`): setup -50.4 ps on the path from tile 0
-  into the westward wrap, hold -4.8 ps at FF on 18 endpoints, and
-  `scan_en` hold in mode shift (-38.8 ps); 13 pins over the slew limit.
-  Flat timing (run `flat_timing`) shows the same wrap path (-43.7 ps) and
-  four scan links into tile 0 in mode func (-20.2 ps).
-- Top `equiv` and `rtl`: the tile scan pins that the stitching rewires are
-  not yet listed, and `rtl` finds 97 AXI-slave registers different from the
-  RTL, not yet analysed.
-- Top `lvs`: besides the shorts, the tile's two untapped n-well pieces in
-  every instance.
+- The top's `signoff run` (run `signoff_top_edge`) gives no verdict yet: it was still in drc and lvs when this commit was made.
+- Its finished checks: 18 pass, equiv, rtl and ir among them; open are `electrical` (7 pins over the slew limit at SS, worst 0.399 ns), `slack` (setup -19.6 ps at SS into the eastward wrap, hold -7.1 ps at FF on 32 endpoints, -5.2 ps in mode shift) and `routing` (one M3 spacing violation between tiles 5 and 6).
+- Tile `electrical`: five loads of one placement buffer in the sorter are
+  3.5 ps over the 0.32 ns slew limit at FF. A scripted ECO that cloned the
+  buffer rerouted the whole tile in OpenROAD's detailed router and was
+  stopped (run `tile_eco`).
+- The top's timing and slew misses need a repair on the routed database
+  with extracted parasitics: the margins kept at global routing (25 ps
+  setup, 12 ps hold, 20% slew) did not hold through detailed routing
+  (run `top_route_edge`).
 - The clock insertion delay to the tile registers (about 525 ps at SS) is
   over the specification's 300 ps.
-- The top's back-end stages (`flow/top_back.mk`) are redone when their
-  inputs' dates change, not their content, unlike the tile's.
-- The top carries about 5,100 hold buffers, mostly on scan links.
-- `scan-sim-top`'s rule for the order of a chain's parts was changed to
-  match the stitching and has no damaged case of its own yet.
+- The top carries about 7,300 hold buffers, mostly on scan links.
 - `make signoff` has not yet been run whole from a clean checkout; its
-  steps were run one by one in this session (records `tile_route` to
-  `signoff_top`).
+  steps were run one by one (records `tile_route` to `signoff_top_edge`).
 
 ## Using the repository
 
@@ -131,7 +124,7 @@ command, which is the project's sign-off. Nothing else is installed.
 | `make units` | the unit benches of the tile and top units |
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-views` | the tile's stages, in `build/grs_tile/`; `tile-grt-views` writes timing views from global routing, so that the top can start before the tile is routed |
 | `make top-place top-cts top-grt top-route top-final` | the top's stages, in `build/grs_top/`, on the tile's final views (`TOP_TILE_DIR=build/grs_tile/grt_views` for the views from global routing) |
-| `make xcheck`, `check-vt-tile`, `check-vt-top`, `check-utilization`, `check-channels`, `scan-sim-tile`, `scan-sim-top`, `ir-tiles`, `flat-timing` | the project's own checks of what `signoff` does not measure (see the integration notes, Project checks); `own-checks-bad`, `scan-sim-bad`, `ir-tiles-bad` and `flat-timing-bad` show each of them failing on a damaged input |
+| `make xcheck`, `check-vt-tile`, `check-vt-top`, `check-utilization`, `check-channels`, `scan-sim-tile`, `scan-sim-top`, `ir-tiles`, `flat-timing` | the project's own checks of what `signoff` does not measure (see the integration notes, Project checks); `own-checks-bad`, `scan-sim-bad`, `scan-sim-top-bad`, `ir-tiles-bad` and `flat-timing-bad` show each of them failing on a damaged input |
 
 `build/` holds every generated file and is not committed. Each flow stage
 saves a database and is redone when the content of its inputs changes.
