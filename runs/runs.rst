@@ -208,3 +208,13 @@ not give. Each record is in this folder under the name in the first column.
      - -
      - -
      - FAIL: scan_in into tile 0, the wrap from tile 0, top hold at FF
+   * - ``signoff_top_edge``
+     - 9346723
+     - ``signoff run`` of the top, every check
+     - -19.6
+     - -32.7
+     - -7.1 (FF), -5.2 (FF shift)
+     - 0
+     - 1 (router), 0 (deck)
+     - 22,306 top cells, 2,595.7 um2
+     - SIGNOFF OPEN, 25 checks pass; open routing, slack, electrical (7 slew pins at SS), levels

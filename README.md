@@ -53,7 +53,7 @@ level has SIGNOFF PASS yet.
 | Top size | about 14,000 cells, ceiling 28,000 | 5,032 synthesized, 22,306 after global route (7,262 of them hold buffers) | `top_route_edge` |
 | Coverage | 90% of lines and branches | top 99.28% lines, 98.84% branches; tile 100% and 100% | `mutants_tile`, `signoff_tile_fill` |
 | Mutants | 85% and 70% caught | top 29 of 30, 18 of 20; tile 30 of 30, 18 of 20 | `make test` (clean clone of 81200cf), `signoff_tile_fill` |
-| DRC | none | tile: 0 router violations, 0 in the kit's deck; top: 1 router violation (M3 spacing); the kit's deck was still running | `signoff_tile_fill`, `signoff_top_edge` |
+| DRC | none | tile: 0 router violations, 0 in the kit's deck; top: 1 router violation (M3 spacing), 0 in the kit's deck (227 of 1,134 windows) | `signoff_tile_fill`, `signoff_top_edge` |
 
 ## Status
 
@@ -93,8 +93,16 @@ Closed at this commit:
 
 Open, each with its figure (the `signoff` items stand in `signoff/pending`):
 
-- The top's `signoff run` (run `signoff_top_edge`) gives no verdict yet: it was still in drc and lvs when this commit was made.
-- Its finished checks: 18 pass, equiv, rtl and ir among them; open are `electrical` (7 pins over the slew limit at SS, worst 0.399 ns), `slack` (setup -19.6 ps at SS into the eastward wrap, hold -7.1 ps at FF on 32 endpoints, -5.2 ps in mode shift) and `routing` (one M3 spacing violation between tiles 5 and 6).
+- The top's `signoff run` (run `signoff_top_edge`) gives SIGNOFF OPEN:
+  25 checks pass, DRC, LVS, IR, equivalence and `rtl` among them, and
+  four are open: `slack` (setup -19.6 ps at SS on two endpoints into the
+  eastward wrap, hold -7.1 ps at FF on 32 endpoints, -5.2 ps in mode shift
+  at FF), `electrical` (7 pins over the slew limit at SS, worst 0.399 ns),
+  `routing` (one M3 spacing violation between tiles 5 and 6) and `levels`
+  (the tile's run is open).
+- Flat timing (run `flat_timing_edge`) fails: -53.1 ps from `scan_in`
+  into tile 0's scan inputs, which sign-off passes against the tile's
+  view, -12.8 ps into the wrap, and -6.4 ps of hold at FF.
 - Tile `electrical`: five loads of one placement buffer in the sorter are
   3.5 ps over the 0.32 ns slew limit at FF. A scripted ECO that cloned the
   buffer rerouted the whole tile in OpenROAD's detailed router and was
