@@ -49,10 +49,26 @@ $(TILE_DIR)/5_2_droute.odb: $(TILE_DIR)/5_2_droute.stamp $(TILE_DIR)/5_1_grt.odb
 	$(call tile_run,$(TILE_BACK_OPENROAD) flow/tile/droute.tcl,5_2_droute)
 	@grep -E "^\[INFO DRT-0199\]" $(TILE_DIR)/logs/5_2_droute.log | tail -1
 
-$(TILE_DIR)/5_route.stamp: $(TILE_DIR)/5_2_droute.stamp FORCE
+# Slew ECO by threshold-voltage swap on the routed tile, with parasitics
+# extracted in a session of their own
+$(TILE_DIR)/5_3_extract.stamp: $(TILE_DIR)/5_2_droute.stamp FORCE
+	@$(STAMP) $@ $< flow/common/extract.tcl flow/common/net_names.tcl $(ASAP7)/rcx_patterns.rules
+
+$(TILE_DIR)/5_3_extract.spef: $(TILE_DIR)/5_3_extract.stamp $(TILE_DIR)/5_2_droute.odb
+	$(call tile_run,env EXTRACT_THREADS=$(TILE_BACK_THREADS) EXTRACT_ODB=$(TILE_DIR)/5_2_droute.odb \
+		EXTRACT_SPEF=$@ $(TILE_BACK_OPENROAD) flow/common/extract.tcl,5_3_extract)
+
+$(TILE_DIR)/5_3_eco.stamp: $(TILE_DIR)/5_3_extract.stamp FORCE
+	@$(STAMP) $@ $< flow/tile/eco.tcl flow/common/net_names.tcl $(TILE_BACK_COMMON) $(TILE_SDC)
+
+$(TILE_DIR)/5_3_eco.odb: $(TILE_DIR)/5_3_eco.stamp $(TILE_DIR)/5_3_extract.spef
+	$(call tile_run,$(TILE_BACK_OPENROAD) flow/tile/eco.tcl,5_3_eco)
+	@grep -E "^eco: " $(TILE_DIR)/logs/5_3_eco.log
+
+$(TILE_DIR)/5_route.stamp: $(TILE_DIR)/5_3_eco.stamp FORCE
 	@$(STAMP) $@ $< flow/tile/fill.tcl
 
-$(TILE_DIR)/5_route.odb: $(TILE_DIR)/5_route.stamp $(TILE_DIR)/5_2_droute.odb
+$(TILE_DIR)/5_route.odb: $(TILE_DIR)/5_route.stamp $(TILE_DIR)/5_3_eco.odb
 	$(call tile_run,$(TILE_BACK_OPENROAD) flow/tile/fill.tcl,5_route)
 	@grep -E "^fill: " $(TILE_DIR)/logs/5_route.log
 

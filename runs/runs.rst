@@ -218,3 +218,23 @@ not give. Each record is in this folder under the name in the first column.
      - 1 (router), 0 (deck)
      - 22,306 top cells, 2,595.7 um2
      - SIGNOFF OPEN, 25 checks pass; open routing, slack, electrical (7 slew pins at SS), levels
+   * - ``tile_eco_vt``
+     - this row's commit
+     - tile slew ECO by threshold-voltage swap on the routed tile, fill, final stage, views
+     - +15.4
+     - 0
+     - +1.5 (FF)
+     - -
+     - 0
+     - 45,137 cells, 13 swapped
+     - worst slew 323.5 to 318.4 ps at FF, no slack lost; no new routing
+   * - ``signoff_tile_vt``
+     - this row's commit
+     - ``signoff run`` of the tile, every check
+     - +15.4
+     - 0
+     - +1.5 (FF)
+     - -
+     - 0
+     - 45,137 cells, 6,108.9 um2
+     - SIGNOFF PASS, 26 checks pass

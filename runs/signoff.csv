@@ -11,7 +11,7 @@ grs_tile,excepted_endpoints,0
 grs_tile,exceptions,1
 grs_tile,hold_slack_ns,0.00148
 grs_tile,period_ns,0.941176
-grs_tile,power_mw,17.4388
+grs_tile,power_mw,17.4389
 grs_tile,setup_slack_ns,0.015414
 grs_tile,synth_cells,40467
 grs_tile,timed_endpoints,31844

@@ -4,7 +4,7 @@ source flow/common/asap7.tcl
 set out $::env(TILE_DIR)
 set_thread_count $::env(TILE_BACK_THREADS)
 
-read_db $out/5_2_droute.odb
+read_db $out/5_3_eco.odb
 
 # Remove the keep-outs of the track rows first. The filler placer leaves
 # them empty, and the registers there then stood on n-well pieces that no
