@@ -295,6 +295,23 @@ detours. Signals use M2 to M6 and the clock M4 to M6, under the top's M7.
 Global and detailed routing are separate stages, so a failed detailed
 route restarts from ``5_1_grt.odb``.
 
+The routed tile then gets a slew ECO by threshold-voltage swap
+(``flow/tile/eco.tcl``, ``5_3_eco.odb``). The flavours of an ASAP7 cell
+share one footprint and one set of pin shapes, so a swap needs no new
+routing. The wires are extracted in a session of their own
+(``flow/common/extract.tcl``), with the nets that share a name with an
+instance renamed first, since a SPEF node of such a net reads as a pin of
+the instance. Where a pin passes the kit's 320 ps slew limit, every load
+of its net goes to the flavour with the least pin capacitance (RVT), and
+if the net still passes, its driver goes to SLVT unless that costs hold
+at FF. The routed tile's widest sorter buffer (37 loads) fell from 323.5
+to 318.4 ps at FF, with 13 cells swapped and no change in slack (run
+``tile_eco_vt``). The ECO reads the same extraction as sign-off, so its
+threshold is the limit itself: at 312 ps it also swapped 69 scan flops on
+a ``scan_en`` branch at 316 ps and cost 6.5 ps of setup at SS. Cloning the
+buffer instead had needed a new detailed route of the whole tile (run
+``tile_eco``).
+
 Fill goes in after routing, in a stage of its own (``5_route.odb``), with
 fillers of all three threshold voltages, because the placer fills each gap
 with the implant of its neighbours. The track-bus keep-outs are removed
@@ -377,6 +394,36 @@ pass with ``scan_en`` free and launched at the registers' mean ``clk``
 arrival, as mode shift launches it on ``scan_clk``. Under the func
 constraints ``scan_en`` is held low and its paths go untimed, and mode
 shift missed hold at the top's SE pins by 39 ps.
+
+The routed top gets a timing and slew ECO (``flow/top/eco.tcl``,
+``5_3_eco.odb``) before the final stage. It reads the extracted wires of
+the routed top and the tile's final views (``TOP_ECO_TILE_DIR``, where the
+top was routed on the tile's global-route views), and nets that the repair
+changes get global-route estimates. The resizer repairs slew and
+capacitance with 10% margins, setup with 10 ps and hold with 5 ps, and
+hold from ``scan_en`` as above; the new and resized cells alone are
+legalized, the other cells locked, and the nets whose pins changed lose
+their wires. OpenROAD's detailed router then routes the whole top again
+from its guides (its first two iterations cover every net, 19 minutes
+each at 10 threads, and the whole route took 47 minutes) and the rows are
+filled again. Sign-off on the result passed setup (+5.4 ps at SS), hold
+(+4.2 ps at FF, +4.1 ps in mode shift) and slew (run ``signoff_top_eco``).
+
+A marker that the router keeps through every iteration goes to a stage of
+its own (``flow/top/route_fix.tcl``, ``5_4_route_fix.odb``): each marker's
+signal nets lose their wires, a routing obstruction covers the marker's
+box, the router runs again, and the obstructions are removed. The one
+marker of the first routes lay on M3 between the ``VSS`` via stack under
+an M7 strap and the ``scan_en`` branch of a column of scan flops in the
+channel between tiles 5 and 6. With no marker left, the stage saves the
+database unchanged.
+
+The ECO reads the SDC before the SPEF, so ``at_mean_arrival`` picks its
+reference registers without wire parasitics. Sign-off reads the SPEF
+first, and the port budgets then count from a register whose arrival is
+18 ps earlier: ``scan_in[15]`` into tile 0 reads -31.2 ps in the ECO and
+-13.0 ps in sign-off on the same database and SPEF. Paths between
+registers and macros are not affected.
 
 The top's grid joins the tiles' M6 straps from M7, in a macro grid whose
 halo is one row tall. A halo of two rows took the vias off the first rail

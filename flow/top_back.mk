@@ -17,7 +17,7 @@ export TOP_BACK_THREADS TOP_DROUTE_END_ITER TOP_SLOW_LIBS TOP_FAST_LIBS TOP_LAYE
 TOP_BACK_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_BACK_THREADS)
 TOP_BACK_COMMON := flow/common/asap7.tcl flow/tile/corners.tcl flow/top/corners.tcl scripts/vt_share.tcl
 
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-eco top-route-fix top-final
 
 # Clock trees, repair at SS and FF, detailed placement
 top-cts: $(TOP_DIR)/4_cts.odb
@@ -50,16 +50,54 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp $(TOP_DIR)/5_1_grt.odb
 	$(call top_run,$(TOP_BACK_OPENROAD) flow/top/droute.tcl,5_route)
 	@grep -E "^\[INFO DRT-0199\]" $(TOP_DIR)/logs/5_route.log | tail -1
 
+# Timing and slew ECO on the routed top, with its parasitics extracted in a
+# session of their own and the tile's final views. TOP_ECO_TILE_DIR names
+# the views, where the top was routed on the tile's global-route views.
+top-eco: $(TOP_DIR)/5_3_eco.odb
+
+TOP_ECO_TILE_DIR ?= $(TOP_TILE_DIR)
+TOP_ECO_SLOW_LIBS := $(TOP_PLACE_LIBS) $(TOP_ECO_TILE_DIR)/grs_tile_slow.lib
+TOP_ECO_FAST_LIBS := $(call asap7_copies,FF,L) $(call asap7_copies,FF,R) $(call asap7_copies,FF,SL) \
+	$(TOP_ECO_TILE_DIR)/grs_tile_fast.lib
+
+$(TOP_DIR)/5_3_extract.stamp: $(TOP_DIR)/5_route.stamp FORCE
+	@$(STAMP) $@ $< flow/common/extract.tcl flow/common/net_names.tcl $(ASAP7)/rcx_patterns.rules
+
+$(TOP_DIR)/5_3_extract.spef: $(TOP_DIR)/5_3_extract.stamp $(TOP_DIR)/5_route.odb
+	$(call top_run,env EXTRACT_THREADS=$(TOP_BACK_THREADS) EXTRACT_ODB=$(TOP_DIR)/5_2_droute.odb \
+		EXTRACT_SPEF=$@ $(TOP_BACK_OPENROAD) flow/common/extract.tcl,5_3_extract)
+
+$(TOP_DIR)/5_3_eco.stamp: $(TOP_DIR)/5_3_extract.stamp FORCE
+	@$(STAMP) $@ $< flow/top/eco.tcl flow/common/net_names.tcl $(TOP_BACK_COMMON) $(TOP_SDC) $(TOP_ECO_TILE_DIR)/grs_tile_slow.lib \
+		$(TOP_ECO_TILE_DIR)/grs_tile_fast.lib "LIBS=$(TOP_ECO_SLOW_LIBS) $(TOP_ECO_FAST_LIBS)" \
+		"LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)" "END_ITER=$(TOP_DROUTE_END_ITER)"
+
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.stamp $(TOP_DIR)/5_3_extract.spef
+	$(call top_run,env TOP_SLOW_LIBS="$(TOP_ECO_SLOW_LIBS)" TOP_FAST_LIBS="$(TOP_ECO_FAST_LIBS)" \
+		$(TOP_BACK_OPENROAD) flow/top/eco.tcl,5_3_eco)
+	@grep -E "^eco|^\[INFO DRT-0199\]" $(TOP_DIR)/logs/5_3_eco.log | tail -6
+
+# Route again the nets of any marker that the ECO's detailed route left,
+# with an obstruction on the marker
+top-route-fix: $(TOP_DIR)/5_4_route_fix.odb
+
+$(TOP_DIR)/5_4_route_fix.stamp: $(TOP_DIR)/5_3_eco.stamp FORCE
+	@$(STAMP) $@ $< flow/top/route_fix.tcl "END_ITER=$(TOP_DROUTE_END_ITER)"
+
+$(TOP_DIR)/5_4_route_fix.odb: $(TOP_DIR)/5_4_route_fix.stamp $(TOP_DIR)/5_3_eco.odb
+	$(call top_run,$(TOP_BACK_OPENROAD) flow/top/route_fix.tcl,5_4_route_fix)
+	@grep -E "^route_fix" $(TOP_DIR)/logs/5_4_route_fix.log | tail -4
+
 # Final database, netlist, parasitics and GDS, with the tile's GDS merged
 # into each tile instance
 top-final: $(TOP_DIR)/6_final.gds
 
 TOP_GDS_FILES := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_TILE_GDS)
 
-$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_route.stamp FORCE
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_4_route_fix.stamp FORCE
 	@$(STAMP) $@ $< flow/top/final.tcl
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp $(TOP_DIR)/5_route.odb
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp $(TOP_DIR)/5_4_route_fix.odb
 	$(call top_run,$(TOP_BACK_OPENROAD) flow/top/final.tcl,6_final)
 
 $(TOP_DIR)/6_final_gds.stamp: $(TOP_DIR)/6_final.stamp FORCE

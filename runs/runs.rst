@@ -219,7 +219,7 @@ not give. Each record is in this folder under the name in the first column.
      - 22,306 top cells, 2,595.7 um2
      - SIGNOFF OPEN, 25 checks pass; open routing, slack, electrical (7 slew pins at SS), levels
    * - ``tile_eco_vt``
-     - this row's commit
+     - cb9eb1d
      - tile slew ECO by threshold-voltage swap on the routed tile, fill, final stage, views
      - +15.4
      - 0
@@ -229,7 +229,7 @@ not give. Each record is in this folder under the name in the first column.
      - 45,137 cells, 13 swapped
      - worst slew 323.5 to 318.4 ps at FF, no slack lost; no new routing
    * - ``signoff_tile_vt``
-     - this row's commit
+     - cb9eb1d
      - ``signoff run`` of the tile, every check
      - +15.4
      - 0
@@ -238,3 +238,23 @@ not give. Each record is in this folder under the name in the first column.
      - 0
      - 45,137 cells, 6,108.9 um2
      - SIGNOFF PASS, 26 checks pass
+   * - ``top_eco``
+     - this row's commit
+     - timing and slew ECO on the routed top with its extraction and the tile's final views; route again, fill
+     - +12.0 (ECO's estimate)
+     - 0
+     - +5.0 (ECO's estimate)
+     - -
+     - 1
+     - 22,422 top cells, 101 hold and 13 slew buffers added
+     - the marker of ``top_route_edge`` kept; 767 violations after the route's first iteration
+   * - ``signoff_top_eco``
+     - this row's commit
+     - ``signoff run`` of the top, every check
+     - +5.4
+     - 0
+     - +4.2 (FF), +4.1 (FF shift)
+     - 0
+     - 1 (router), 0 (deck)
+     - 22,422 top cells, 2,606.7 um2
+     - SIGNOFF FAIL on stale pending rows alone; slack, slew and levels pass, routing open (1 marker)
