@@ -239,7 +239,7 @@ not give. Each record is in this folder under the name in the first column.
      - 45,137 cells, 6,108.9 um2
      - SIGNOFF PASS, 26 checks pass
    * - ``top_eco``
-     - this row's commit
+     - c3d75f7
      - timing and slew ECO on the routed top with its extraction and the tile's final views; route again, fill
      - +12.0 (ECO's estimate)
      - 0
@@ -249,7 +249,7 @@ not give. Each record is in this folder under the name in the first column.
      - 22,422 top cells, 101 hold and 13 slew buffers added
      - the marker of ``top_route_edge`` kept; 767 violations after the route's first iteration
    * - ``signoff_top_eco``
-     - this row's commit
+     - c3d75f7
      - ``signoff run`` of the top, every check
      - +5.4
      - 0
@@ -258,3 +258,43 @@ not give. Each record is in this folder under the name in the first column.
      - 1 (router), 0 (deck)
      - 22,422 top cells, 2,606.7 um2
      - SIGNOFF FAIL on stale pending rows alone; slack, slew and levels pass, routing open (1 marker)
+   * - ``top_route_fix``
+     - c3d75f7
+     - route fix on the ECO's marker, final stage and GDS
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 22,422 top cells
+     - marker cleared; the router passed over every net again (59 minutes at 5 threads)
+   * - ``signoff_top_fix``
+     - c3d75f7
+     - ``signoff run`` of the top, every check
+     - +5.4
+     - 0
+     - +4.2 (FF), +4.2 (FF shift)
+     - 0
+     - 0 (router), 0 (deck, 227 of 1,134 windows)
+     - 22,422 top cells, 2,606.7 um2
+     - SIGNOFF PASS, 29 checks pass
+   * - ``flat_timing_eco``
+     - c3d75f7
+     - both final netlists and SPEF, both modes, SS and FF
+     - -22.8
+     - -22.8
+     - +2.6 (FF func), +1.9 (FF shift)
+     - -
+     - -
+     - -
+     - FAIL in func at SS alone: scan_in[15] into tile 0's first SI of chain 15, which the scalar view passes by 15.2 ps
+   * - ``own_checks_eco``
+     - c3d75f7
+     - SLVT share, utilization, channels, scan shift of both levels, IR of every tile instance
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - all PASS; worst tile-instance drop 15.65 mV (2.24%)

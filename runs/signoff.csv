@@ -26,10 +26,10 @@ grs_top,core_area_um2,109784
 grs_top,die_area_um2,112495
 grs_top,excepted_endpoints,0
 grs_top,exceptions,3
-grs_top,hold_slack_ns,0.004099
+grs_top,hold_slack_ns,0.004159
 grs_top,period_ns,0.941176
-grs_top,power_mw,152.706
-grs_top,setup_slack_ns,0.005416
+grs_top,power_mw,152.705
+grs_top,setup_slack_ns,0.005418
 grs_top,synth_cells,5024
 grs_top,timed_endpoints,24920
-grs_top,wire_length_um,360916
+grs_top,wire_length_um,360914

@@ -13,12 +13,13 @@ track bus crosses every tile through two register stages.
 ![Routed tile](runs/grs_tile_layout.png)
 
 The routed tile (run `tile_route`, drawn by `scripts/layout_picture.py`
-from its GDS), 146.88 x 73.44 um: M2 grey, M3 blue, M4 red, M5 green,
+from its GDS; the threshold-voltage swap of `tile_eco_vt` left its wires
+as they were), 146.88 x 73.44 um: M2 grey, M3 blue, M4 red, M5 green,
 M6 orange.
 
 ![Routed top](runs/grs_top_layout.png)
 
-The routed top (run `top_route_edge`), 1,254.96 x 89.64 um: eight tiles
+The routed top (run `top_route_fix`), 1,254.96 x 89.64 um: eight tiles
 in a row under the band of the top's logic; M4 red, M5 green, M6 orange
 and the M7 straps blue.
 
@@ -33,27 +34,28 @@ At freeze the tile is 40,467 cells and 5,123.15 um2 after synthesis, and
 ## Targets and measured results
 
 Figures come from the runs named, each recorded in `runs/`. The tile was
-built from commit d484a0a and filled again at 1ca56bb (run `tile_eco`);
-the top was built from commit 9346723 (run `top_route_edge`), both with
-the RTL of the freeze. Only `signoff` figures are signed off, and neither
-level has SIGNOFF PASS yet.
+routed from commit d484a0a (run `tile_route`) and given its slew ECO at
+cb9eb1d (run `tile_eco_vt`); the top was routed from commit 9346723 (run
+`top_route_edge`) and given its ECO and route fix at c3d75f7 (runs
+`top_eco`, `top_route_fix`), all with the RTL of the freeze. Only
+`signoff` figures are signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 clusters per tile per cycle | 4.000 | `signoff_tile_fill` (bench `+test=workload`) |
-| Event latency | at most 16 cycles | 15 | `signoff_tile_fill` |
-| Track bus | exactly 2 cycles | 2 | `signoff_tile_fill` |
-| Core clock at SS | 1.0625 GHz, 0.63 V, 100 C | tile: +15.4 ps setup at SS, +1.5 ps hold at FF, extracted; top: -19.6 ps setup at SS, -7.1 ps hold at FF (32 endpoints), -5.2 ps hold in mode shift at FF, extracted; flat: -53.1 ps setup (`scan_in` into tile 0), -6.4 ps hold at FF | `signoff_tile_fill`, `signoff_top_edge`, `flat_timing_edge` |
+| Throughput | 4 clusters per tile per cycle | 4.000 | `signoff_tile_vt` (bench `+test=workload`) |
+| Event latency | at most 16 cycles | 15 | `signoff_tile_vt` |
+| Track bus | exactly 2 cycles | 2 | `signoff_tile_vt` |
+| Core clock at SS | 1.0625 GHz, 0.63 V, 100 C | tile: +15.4 ps setup at SS, +1.5 ps hold at FF; top: +5.4 ps setup at SS, +4.2 ps hold at FF in both modes, all extracted; flat: -22.8 ps setup at SS on one path (`scan_in[15]` into tile 0's first scan input), every other group and corner met, hold +1.9 ps at worst | `signoff_tile_vt`, `signoff_top_fix`, `flat_timing_eco` |
 | Clock insertion | at most 300 ps from `clk` to any tile register at SS | about 525 ps (tile pins at 356 to 361 ps, plus 166 ps inside the tile), estimate after the tree | `top_cts`, `top_route_edge` |
-| SLVT share | at most 32% per level | tile 2.50% routed, top 1.22% routed | `own_checks`, `top_route_edge` |
-| Tile utilization | 54% | 53.99% of the core for the frozen netlist; 59.2% routed, with the tree, repair and taps | `own_checks` |
-| Channels | at most 10 um | 9.936 um | `top_route_edge` (`check-channels`) |
-| Static IR drop | 3% at 1.25 x peak power per tile instance (tile share 0.6% at 1 x) | tile alone 0.31% (2.16 mV) at the workload's power; every tile instance at most 2.24% (15.65 mV, `u_tile3` VDD, top 12.48 plus tile 3.18) at 1.25 times, an estimate; the top's own grid 0.96% in `signoff` | `signoff_tile_fill`, `own_checks`, `signoff_top_edge` |
-| Tile size | about 27,000 cells, ceiling 54,000 | 40,467 synthesized, 45,137 routed | `signoff_tile_fill` |
-| Top size | about 14,000 cells, ceiling 28,000 | 5,032 synthesized, 22,306 after global route (7,262 of them hold buffers) | `top_route_edge` |
-| Coverage | 90% of lines and branches | top 99.28% lines, 98.84% branches; tile 100% and 100% | `mutants_tile`, `signoff_tile_fill` |
-| Mutants | 85% and 70% caught | top 29 of 30, 18 of 20; tile 30 of 30, 18 of 20 | `make test` (clean clone of 81200cf), `signoff_tile_fill` |
-| DRC | none | tile: 0 router violations, 0 in the kit's deck; top: 1 router violation (M3 spacing), 0 in the kit's deck (227 of 1,134 windows) | `signoff_tile_fill`, `signoff_top_edge` |
+| SLVT share | at most 32% per level | tile 2.51%, top 1.23% | `own_checks_eco` |
+| Tile utilization | 54% | 53.99% of the core for the frozen netlist; 59.2% routed, with the tree, repair and taps | `own_checks_eco` |
+| Channels | at most 10 um | 9.936 um | `own_checks_eco` |
+| Static IR drop | 3% at 1.25 x peak power per tile instance (tile share 0.6% at 1 x) | tile alone 0.31% (2.16 mV) at the workload's power; every tile instance at most 2.24% (15.65 mV, `u_tile3` VDD, top 12.48 plus tile 3.18) at 1.25 times, an estimate; the top's own grid 0.96% in `signoff` | `signoff_tile_vt`, `own_checks_eco`, `signoff_top_fix` |
+| Tile size | about 27,000 cells, ceiling 54,000 | 40,467 synthesized, 45,137 routed | `signoff_tile_vt` |
+| Top size | about 14,000 cells, ceiling 28,000 | 5,024 synthesized, 22,422 routed (about 7,360 of them hold buffers: 7,262 from global routing and 101 from the ECO) | `top_eco` |
+| Coverage | 90% of lines and branches | top 99.28% lines, 98.84% branches; tile 100% and 100% | `mutants_tile`, `signoff_tile_vt` |
+| Mutants | 85% and 70% caught | top 29 of 30, 18 of 20; tile 30 of 30, 18 of 20 | `make test` (clean clone of c3d75f7), `signoff_tile_vt` |
+| DRC | none | tile: 0 router violations, 0 in the kit's deck; top: 0 router violations, 0 in the kit's deck (227 of 1,134 windows) | `signoff_tile_vt`, `signoff_top_fix` |
 
 ## Status
 
@@ -74,16 +76,17 @@ Closed at this commit:
   location; `scan-sim-tile` and `scan-sim-top` shift a pattern through
   every chain of the final netlists, and `scan-sim-top-bad` shows the
   top's order rule failing a chain that runs through tile 3 before tile 2.
-- The tile: routed with no violation, filled with the track-bus keep-outs
-  removed, and `signoff run` gives SIGNOFF OPEN (run `signoff_tile_fill`):
-  25 checks pass, DRC, LVS, timing at every corner in both modes, IR,
-  equivalence, coverage and mutants among them, and only `electrical` is
-  open.
+- The tile: SIGNOFF PASS (run `signoff_tile_vt`), 26 checks, after a slew
+  ECO by threshold-voltage swap on the routed tile that needs no new
+  routing (run `tile_eco_vt`).
+- The top: SIGNOFF PASS (run `signoff_top_fix`), 29 checks, DRC, LVS,
+  timing at every corner in both modes, slew, IR, equivalence, `rtl` and
+  the tile's own run among them. A timing and slew ECO on the routed top
+  with its extraction (run `top_eco`) cleared -19.6 ps of setup, -7.1 ps
+  of hold and 7 slew pins, and a route fix under an obstruction cleared
+  the router's last marker (run `top_route_fix`).
 - The top's clock trunk along the band: tile pins within 5 ps of each
   other, the top's registers within 39 ps (run `top_route_edge`).
-- The top's detailed route: the edge rows are clean once the rows stop
-  1.08 um inside the die (13,945 violations after the first iteration, 1
-  after the twelfth, against 1,400 that would not fall in `top_route`).
 - The project's own checks (`make xcheck`, `check-vt-*`,
   `check-utilization`, `check-channels`, `scan-sim-*`, `ir-tiles`,
   `flat-timing`), each seen to fail on a damaged input.
@@ -91,31 +94,32 @@ Closed at this commit:
   runs `signoff` and the project's checks. Every stage of both levels is
   redone when the content of its inputs changes.
 
-Open, each with its figure (the `signoff` items stand in `signoff/pending`):
+Open, each with its figure:
 
-- The top's `signoff run` (run `signoff_top_edge`) gives SIGNOFF OPEN:
-  25 checks pass, DRC, LVS, IR, equivalence and `rtl` among them, and
-  four are open: `slack` (setup -19.6 ps at SS on two endpoints into the
-  eastward wrap, hold -7.1 ps at FF on 32 endpoints, -5.2 ps in mode shift
-  at FF), `electrical` (7 pins over the slew limit at SS, worst 0.399 ns),
-  `routing` (one M3 spacing violation between tiles 5 and 6) and `levels`
-  (the tile's run is open).
-- Flat timing (run `flat_timing_edge`) fails: -53.1 ps from `scan_in`
-  into tile 0's scan inputs, which sign-off passes against the tile's
-  view, -12.8 ps into the wrap, and -6.4 ps of hold at FF.
-- Tile `electrical`: five loads of one placement buffer in the sorter are
-  3.5 ps over the 0.32 ns slew limit at FF. A scripted ECO that cloned the
-  buffer rerouted the whole tile in OpenROAD's detailed router and was
-  stopped (run `tile_eco`).
-- The top's timing and slew misses need a repair on the routed database
-  with extracted parasitics: the margins kept at global routing (25 ps
-  setup, 12 ps hold, 20% slew) did not hold through detailed routing
-  (run `top_route_edge`).
+- Flat timing (run `flat_timing_eco`) fails on one path in mode func at
+  SS: -22.8 ps from `scan_in[15]` into the scan input of tile 0's first
+  flop of chain 15. Sign-off passes it by 15.2 ps against the tile's view,
+  whose setup on `scan_in` is a scalar written under the tile's own input
+  drive, while the top drives the pin through 600 um of BUFx3 stages with
+  130 ps slews. The path carries data only in mode shift (5.4 ns of slack
+  flat at SS); no exception is written for it.
 - The clock insertion delay to the tile registers (about 525 ps at SS) is
   over the specification's 300 ps.
-- The top carries about 7,300 hold buffers, mostly on scan links.
-- `make signoff` has not yet been run whole from a clean checkout; its
-  steps were run one by one (records `tile_route` to `signoff_top_edge`).
+- The top carries about 7,360 hold buffers, mostly on scan links.
+- The tile's worst slew passes by 1.6 ps at FF (0.3184 ns, run
+  `signoff_tile_vt`) and the top's by 2.9 ps at SS (0.3171 ns, run
+  `signoff_top_fix`); a tile routed again would want the sorter's widest
+  buffer split before routing.
+- The top's ECO reads the SDC before the SPEF, so its port budgets count
+  from a reference register picked without wire parasitics, 18 ps later
+  than sign-off's (run `top_eco`); paths between registers and macros are
+  not affected. The top was placed and routed on the tile's global-route
+  views, and the ECO alone reads the final ones.
+- At the top, sign-off's DRC deck ran on 227 of the die's 1,134 windows
+  (run `signoff_top_fix`); the other windows were not checked.
+- `make signoff` has not been run whole from a clean checkout; its steps
+  were run one by one (records `tile_route` to `signoff_top_fix`). The tile's
+  detailed route alone took 3 hours 20 minutes at 11 threads.
 
 ## Using the repository
 
@@ -127,11 +131,11 @@ command, which is the project's sign-off. Nothing else is installed.
 | Command | What it does |
 |---|---|
 | `make test` | the CI test, about 30 minutes: `signoff run --only lock,design,bench,mutants,coverage` on `grs_top` and `--only lock,design,bench` on `grs_tile`, the tile flow through global placement with its checks and their failing cases, `signoff run --early` on both levels, the four-state check and the scan shift on the tile stitched at global placement, each with its failing case |
-| `make signoff` | both levels from the RTL to GDS, `signoff run` on each, then every project check on the final layouts; about 6 hours on 15 cores, more than half of it in the tile's detailed routing |
+| `make signoff` | both levels from the RTL to GDS, `signoff run` on each, then every project check on the final layouts; about 9 to 10 hours on 15 cores by the sum of its stages' runs (it has not been run whole), a third of it in the tile's detailed routing |
 | `make bench` | the top-level testbench alone, in Verilator (`tb/run_bench.sh`) |
 | `make units` | the unit benches of the tile and top units |
-| `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-views` | the tile's stages, in `build/grs_tile/`; `tile-grt-views` writes timing views from global routing, so that the top can start before the tile is routed |
-| `make top-place top-cts top-grt top-route top-final` | the top's stages, in `build/grs_top/`, on the tile's final views (`TOP_TILE_DIR=build/grs_tile/grt_views` for the views from global routing) |
+| `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-views` | the tile's stages, in `build/grs_tile/` (`tile-route` includes the slew ECO and fill); `tile-grt-views` writes timing views from global routing, so that the top can start before the tile is routed |
+| `make top-place top-cts top-grt top-route top-eco top-route-fix top-final` | the top's stages, in `build/grs_top/`, on the tile's final views (`TOP_TILE_DIR=build/grs_tile/grt_views` for the views from global routing, with `TOP_ECO_TILE_DIR=build/grs_tile` for the ECO) |
 | `make xcheck`, `check-vt-tile`, `check-vt-top`, `check-utilization`, `check-channels`, `scan-sim-tile`, `scan-sim-top`, `ir-tiles`, `flat-timing` | the project's own checks of what `signoff` does not measure (see the integration notes, Project checks); `own-checks-bad`, `scan-sim-bad`, `scan-sim-top-bad`, `ir-tiles-bad` and `flat-timing-bad` show each of them failing on a damaged input |
 
 `build/` holds every generated file and is not committed. Each flow stage
