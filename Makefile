@@ -67,28 +67,23 @@ test: $(TEST_STEPS)
 	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
 
 # Sign-off: both levels from the RTL to GDS, the signoff command on each,
-# then the project's own checks on the final layouts. The tile's run must
-# be in build/signoff/grs_tile, where the top's levels check finds it. Every
-# step runs, and the target fails at the end if any of them failed.
-SIGNOFF_STEPS := tile-layout signoff-tile top-layout signoff-top \
-	check-vt-tile check-vt-top check-utilization check-channels xcheck \
-	scan-sim-tile scan-sim-top scan-sim-top-bad ir-tiles flat-timing
+# then the project's own checks on the final layouts, with independent
+# steps side by side (scripts/signoff_run.sh). The tile's run must be in
+# build/signoff/grs_tile, where the top's levels check finds it.
+SIGNOFF_TILE_JOBS := 4
+SIGNOFF_TOP_JOBS := 8
 
 signoff:
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-		echo "signoff: $$step"; \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	scripts/signoff_run.sh
 
 tile-layout:
 	$(MAKE) --no-print-directory tile-final tile-views
 
 signoff-tile:
-	signoff run signoff/grs_tile.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/grs_tile.toml -j $(SIGNOFF_TILE_JOBS)
 
 top-layout:
-	$(MAKE) --no-print-directory top-final TOP_TILE_DIR=$(TILE_DIR)
+	$(MAKE) --no-print-directory top-final
 
 signoff-top:
-	signoff run signoff/grs_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/grs_top.toml -j $(SIGNOFF_TOP_JOBS)

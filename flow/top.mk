@@ -10,8 +10,11 @@ TOP_SDC := sdc/grs_top_func.sdc
 TOP_THREADS := 4
 TOP_PICTURE := build/grs_top_place.png
 
-# Tile views from the tile flow
-TOP_TILE_DIR ?= build/grs_tile
+# Tile views: the top is placed and routed globally on the views from the
+# tile's global route, and re-timed and routed in detail on its final views
+TOP_TILE_DIR ?= $(TILE_DIR)/grt_views
+TOP_ECO_TILE_DIR ?= $(TILE_DIR)
+TOP_TILE_GDS ?= $(TILE_DIR)/6_final.gds
 TOP_TILE_LEF ?= $(TOP_TILE_DIR)/grs_tile.lef
 TOP_TILE_LIB ?= $(TOP_TILE_DIR)/grs_tile_slow.lib
 

@@ -28,3 +28,10 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze: 146.88 x 73.44 um, the die that 54% utilization of
+# the frozen netlist's placed cells gives
+[[goal]]
+figure = "die_area_um2"
+min = 10786.0
+max = 10788.0

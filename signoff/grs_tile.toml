@@ -3,6 +3,9 @@
 include = "signoff/grs_tile.limits.toml"
 design = "designs/grs_tile.json"
 
+[vars]
+dir = "build/grs_tile"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/grs_tile_func.sdc"]
@@ -12,9 +15,9 @@ name = "shift"
 sdc = ["sdc/grs_tile_shift.sdc"]
 
 [files]
-synth = "build/grs_tile/1_synth.v"
-odb = "build/grs_tile/6_final.odb"
-gds = "build/grs_tile/6_final.gds"
+synth = "$dir/1_synth.v"
+odb = "$dir/6_final.odb"
+gds = "$dir/6_final.gds"
 
 # Scan chains are stitched after global placement; scan_en stays low in func
 [[inserted]]

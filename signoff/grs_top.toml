@@ -9,6 +9,7 @@ related_clocks = [["clk", "axi_clk"]]
 
 [vars]
 tile = "build/grs_tile"
+dir = "build/grs_top"
 
 [[mode]]
 name = "func"
@@ -19,9 +20,9 @@ name = "shift"
 sdc = ["sdc/grs_top_shift.sdc"]
 
 [files]
-synth = "build/grs_top/1_synth.v"
-odb = "build/grs_top/6_final.odb"
-gds = "build/grs_top/6_final.gds"
+synth = "$dir/1_synth.v"
+odb = "$dir/6_final.odb"
+gds = "$dir/6_final.gds"
 
 # Scan chains are stitched after global placement, through the top's
 # registers and the tiles; scan_en stays low in func. Stitching rewires the
