@@ -141,3 +141,31 @@ Second review
        before an event's word 0, and states which word is taken first.
      - ``+test=frame_align``: link framing that runs on through a core reset,
        released as required.
+   * - S5
+     - The routed ``clk`` tree reaches the latest tile register 566 ps after
+       the port at SS (tile pins at 376.5 to 387.4 ps, then up to 178.8 ps
+       inside the tile), against the 300 ps of S1. The estimate after the
+       tree was about 525 ps (run ``top_cts``). The port buffer, clock
+       multiplexer, leaf buffer and tile alone take 274 ps, which leaves
+       26 ps for the 0.555 mm of trunk to the farthest tiles.
+     - medium
+     - The specification derives the limit from the trunk. The entry, 0.555 mm
+       of repeated trunk at 0.527 ns/mm, the leaf and the tile's latest
+       register give 566 ps, and an allowance of 34 ps, less than one
+       repeater stage, sets the limit at 600 ps at SS. Port budgets stay
+       outside the insertion. The 5% derates on it cost up to 47 ps of setup
+       and 32 ps of hold on the port paths into the tiles, and 56 ps and
+       38 ps between ``clk`` and ``axi_clk`` registers, and 55.5 ps and
+       37.9 ps on ``rst_n``, the worst port hold at 9.2 ps. Sign-off
+       includes them, and 3,167 calorimeter and track inputs carry a hold
+       buffer for them. Outputs gain a credit of 38.4 ps at SS and 25.1 ps
+       at FF from the reference register's derate; counted from the mean,
+       ``scan_out`` of tile 7's chain 2 misses by 22.2 ps in mode func,
+       where nothing reads it. ``make check-clock-insertion`` measures the
+       limit on every sign-off run.
+     - Run ``top_clock_insertion``: stage delays, tile pins and the derates'
+       cost at SS and FF on the signed-off top. Run ``signoff_top_fix``:
+       every path with the derates. Run ``flat_timing_eco``: the derates on
+       the tile's own tree, where flat timing fails ``scan_in[15]`` into
+       tile 0 by 22.8 ps at SS in mode func and holds 7 to 10 ps below the
+       view at the tile's edge.

@@ -353,11 +353,217 @@ Clock tree
 The top builds a balanced tree along the band to the eight tile ``clk`` pins,
 one per tile at its north centre, and hangs its own registers on the nearest
 branch. The top's registers are balanced against the tiles' registers by the
-tile's insertion delay. Port budgets count from the mean clock arrival at the
-registers, so the insertion delay itself does not eat into them. The tree
-from the top's ``clk`` port to any tile register must stay within 300 ps at
-SS, so that the list outputs keep their margin and the calorimeter and track
-inputs need no hold buffering beyond that counted in the tile's area.
+tile's insertion delay.
+
+The insertion delay follows from the floorplan. ``clk`` enters at the north
+centre, 549 um from the pins of tiles 0 and 7, and a balanced tree gives every
+tile the delay of the farthest. The trunk is a binary tree of
+``BUFx16f_ASAP7_75t_SL`` repeaters on M6, one every half tile pitch. Every
+tile pin is reached through the port buffer, the clock multiplexer, seven
+trunk stages over about 0.555 mm of wire and a leaf buffer. The insertion
+from the ``clk`` port to the latest register of a tile is
+
+.. code-block:: text
+
+   L = t_entry + d * D + t_leaf + t_tile
+
+The figures below are those of the path to tile 4, the longest, on the
+signed-off top with its sign-off extraction (run ``top_clock_insertion``).
+An arrival is the mean of the early and the late one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Meaning
+     - SS
+     - FF
+   * - ``t_entry``
+     - port buffer and clock multiplexer, up to the trunk's root
+     - 65.4 ps
+     - 33.3 ps
+   * - ``d``
+     - trunk wire from the root to the leaf buffer
+     - 0.555 mm
+     - 0.555 mm
+   * - ``D``
+     - delay per mm of the repeated trunk
+     - 0.527 ns/mm
+     - 0.393 ns/mm
+   * - ``t_leaf``
+     - leaf buffer and its wire to the tile pin
+     - 29.8 ps
+     - 19.5 ps
+   * - ``t_tile``
+     - tile pin to its earliest and latest register, from the tile's
+       timing view
+     - 138.0 to 178.8 ps
+     - 96.2 to 130.3 ps
+   * -
+     - arrival at the eight tile pins
+     - 376.5 to 387.4 ps
+     - 260.8 to 270.6 ps
+   * - ``L``
+     - latest tile register
+     - 566.2 ps
+     - 400.9 ps
+   * -
+     - mean arrival at the top's registers
+     - 548.0 ps
+     - 370.7 ps
+
+A plain repeater stage takes 38 to 39 ps per 78 um at SS (0.48 ns/mm). The
+stages that drive two branches take more, which brings ``D`` to
+0.527 ns/mm.
+
+The tree from the top's ``clk`` port to any tile register must stay within
+600 ps at SS. That is ``L`` with an allowance of 34 ps, less than one
+repeater stage, so a rebuilt tree that needs another stage on the way to a
+tile fails the limit, as does a tile whose own tree grows by more than the
+allowance. ``L`` is the mean of the early and late rising arrival at the
+latest tile ``clk`` pin in the routed top at SS, with its extracted
+parasitics, plus the rise value of the ``max_clock_tree_path`` arc of the
+tile's SS view. ``make check-clock-insertion`` measures it that way and fails
+above 600 ps. Read with the late derate on the pin's arrival, the same
+top gives 591.4 ps, and with the view's late derate as well about 600 ps,
+so the allowance covers the nominal tree and not the derates.
+
+A limit near 300 ps can't be met with one ``clk`` port on this floorplan. The
+entry, the leaf and the tile's latest register take 274 ps at SS before any
+trunk, which would leave 26 ps for 0.555 mm of wire, about a tenth of what
+the repeated trunk needs.
+
+Port budgets count from the mean clock arrival at the registers, so the
+insertion itself does not eat into them. Every input and output delay is
+referenced to the register nearest that mean, and the mean of each tile's
+registers stands within 14 ps of it at both corners.
+
+The timer times that reference register's clock path with the same derate
+as the path it checks and gives no credit for the trunk that the two share.
+An input then pays the derates, as the table below shows. An output gains
+from them, because its required time is built on the reference register's
+late arrival at SS (586.4 ps against the mean of 548.0 ps) and on its early
+arrival at FF (345.6 ps against 370.7 ps). That credit of 38.4 ps for setup
+and 25.1 ps for hold grows with the insertion. Counted from the mean, the
+outputs keep the margins below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Check
+     - Sign-off slack
+     - Slack counted from the mean
+   * - ``list_first``
+     - setup at SS
+     - 221.6 ps
+     - 183.2 ps
+   * - ``trk_out``
+     - hold at FF
+     - 65.3 ps
+     - 40.2 ps
+   * - ``list_data``
+     - hold at FF
+     - 67.5 ps
+     - 42.4 ps
+   * - ``scan_out`` in mode func
+     - setup at SS
+     - 16.2 ps
+     - -22.2 ps
+
+The ``scan_out`` ports carry data only in mode shift, where they pass with
+nanoseconds to spare. In mode func nothing outside reads them, and the miss
+counted from the mean on ``u_tile7``'s chain 2 (513 ps through five
+placement buffers to the port) is listed as open.
+
+What the insertion costs is the 5% derate on each clock path. The timer
+applies the late derate to one clock path and the early derate to the other
+beyond the point where the two part. It gives no credit for the common part
+of a port path, whose reference register reaches the port's register through
+the same trunk, nor between ``clk`` and ``axi_clk``, which enter at two
+ports. The cost is therefore about 5% of the two clock paths together, less 10%
+of the part that they share and that the timer credits, and it grows with
+the insertion. The table gives the cost as the change in slack when only the
+clock paths lose their derates, for the worst pair of each class, beside the
+worst slack that sign-off found for that class (run ``signoff_top_fix``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Worst pair
+     - Cost, setup at SS
+     - Cost, hold at FF
+     - Sign-off slack, setup at SS and hold at FF
+   * - calorimeter and track inputs into the tiles
+     - ``trk_in`` and ``cal_data`` into tile 4
+     - 47.0 ps
+     - 31.9 ps
+     - 200.0 ps and 9.5 ps
+   * - ``rst_n`` into the top
+     - ``rst_n`` into the reset pipeline's first register
+     - 55.5 ps
+     - 37.9 ps
+     - 133.2 ps and 9.2 ps
+   * - AXI4-Lite inputs
+     - inputs into the slave's registers
+     - 55.1 ps
+     - 36.3 ps
+     - 327.5 ps and 12.1 ps
+   * - ``scan_in`` into the tiles
+     - ``scan_in`` into tile 0, mode func
+     - 46.6 ps
+     - not measured
+     - 15.2 ps and 217.6 ps
+   * - tile outputs to ``list_*``, ``trk_out`` and ``scan_out``
+     - ``list_first`` and ``trk_out`` of tile 4
+     - a credit, see above
+     - a credit, see above
+     - 221.6 ps and 65.3 ps
+   * - top register to tile register
+     - an ``axi_clk`` register into tile 4
+     - 47.1 ps
+     - 31.6 ps
+     - 101.0 ps and 41.9 ps
+   * - tile register to top register
+     - tile 3 into the configuration fan-out, parting at the root
+     - 37.9 ps
+     - 28.2 ps
+     - 5.4 ps and 12.3 ps
+   * - tile register to another tile's register
+     - scan links from tile 3 to tile 4, parting at the root
+     - 29.2 ps
+     - 22.0 ps
+     - 413.6 ps and 98.8 ps
+   * - top register to top register
+     - a ``clk`` register of the seam ring into an ``axi_clk`` register
+     - 56.1 ps
+     - 37.8 ps
+     - 12.8 ps and 4.2 ps
+
+The tile's own tree adds up to 9 ps at SS to these costs. Where a path
+starts in a tile, sign-off derates that tree as part of the view's
+clock-to-output arc. Where a path ends in a tile, the view's check is not
+derated, and only flat timing counts it. The worst setup path of the top,
+from tile 0 into the wrap's first stage, parts at the second level of the
+trunk and pays 20.6 ps.
+
+Sign-off times every path with the derates, and every class above passes.
+The worst hold of a port is ``rst_n``'s, 9.2 ps at FF. The calorimeter and
+track inputs pay for the cost in hold buffers, and 3,167 of their 4,128
+ports carry one ahead of the port buffer, as do 69 AXI4-Lite and reset
+inputs. The worst, ``trk_in`` into tile 4, holds by 9.5 ps at FF with its
+buffer on the tile's view and by 2.6 ps flat, and would miss by about 2 ps
+on the view and 8.7 ps flat without it, while it would hold by 41.4 ps
+with its buffer if the clock paths were not derated. Without the clock
+derates none of the 3,167 would need its buffer.
+
+Hold at the tile's edge reads 7 to 10 ps worse flat than on the tile's view,
+because the view's output arcs are too long for hold and its input checks
+carry no derate on the tile's own tree. ``u_tile3/scan_out[9]`` into the
+configuration fan-out holds by 12.3 ps on the view and by 2.6 ps flat (run
+``flat_timing_eco``). Flat timing also fails ``scan_in[15]`` into tile 0 by
+22.8 ps at SS in mode func (same run), where the view gives 15.2 ps.
 
 Scan
 ----

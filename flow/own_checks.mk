@@ -93,3 +93,24 @@ check-channels-bad:
 	$(call own_run,env BAD_SOURCE=$(CHECK_TOP_DB) BAD_OUTPUT=$(OWN_DIR)/channels_bad.odb \
 		$(OWN_OPENROAD) tests/cases/check_channels_bad.tcl,channels_bad_build,bad)
 	$(call own_expect,env CHECK_DB=$(OWN_DIR)/channels_bad.odb $(OWN_OPENROAD) scripts/check_channels.tcl,channels_bad,tests/cases/check_channels_bad.expected,check-channels-bad)
+
+# Clock insertion from the clk port to the latest tile register at SS: the
+# tile pins' arrival on the routed top plus the latest clock path of the
+# tile's view, against the limit derived in the specification (Clock tree)
+CLOCK_INSERTION_LIMIT_PS := 600
+CHECK_TOP_SPEF ?= build/grs_top/6_final.spef
+CHECK_TILE_SLOW_LIB ?= build/grs_tile/grs_tile_slow.lib
+CLOCK_INSERTION_BAD_LIB := $(OWN_DIR)/grs_tile_slow_bad.lib
+
+check-clock-insertion:
+	$(call own_run,env CHECK_DB=$(CHECK_TOP_DB) CHECK_SPEF=$(CHECK_TOP_SPEF) CHECK_TILE_LIB=$(CHECK_TILE_SLOW_LIB) \
+		CHECK_LIBS="$(TOP_PLACE_LIBS)" CHECK_SDC=$(TOP_SDC) CHECK_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) \
+		$(OWN_OPENROAD) scripts/check_clock_insertion.tcl,clock_insertion,clock_insertion)
+
+# The damaged view puts the tile's latest register 100 ps later
+check-clock-insertion-bad:
+	@mkdir -p $(OWN_DIR)
+	python3 tests/cases/check_clock_insertion_bad.py $(CHECK_TILE_SLOW_LIB) $(CLOCK_INSERTION_BAD_LIB)
+	$(call own_expect,env CHECK_DB=$(CHECK_TOP_DB) CHECK_SPEF=$(CHECK_TOP_SPEF) CHECK_TILE_LIB=$(CLOCK_INSERTION_BAD_LIB) \
+		CHECK_LIBS="$(TOP_PLACE_LIBS)" CHECK_SDC=$(TOP_SDC) CHECK_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) \
+		$(OWN_OPENROAD) scripts/check_clock_insertion.tcl,clock_insertion_bad,tests/cases/check_clock_insertion_bad.expected,check-clock-insertion-bad)

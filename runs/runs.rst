@@ -298,3 +298,13 @@ not give. Each record is in this folder under the name in the first column.
      - -
      - -
      - all PASS; worst tile-instance drop 15.65 mV (2.24%)
+   * - ``top_clock_insertion``
+     - b663f7e
+     - the signed-off top of ``signoff_top_fix``, clock tree stage by stage at SS and FF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - latest tile register 566.2 ps at SS; the specification's limit derived as 600 ps; ``check-clock-insertion`` PASS

@@ -73,7 +73,8 @@ wait $signoff_tile
 # Top's sign-off beside flat timing and the project checks
 step signoff-top top-layout signoff-tile -- signoff-top &
 step flat-timing top-layout -- flat-timing &
-step own-checks top-layout -- check-vt-tile check-vt-top check-utilization check-channels xcheck &
+step own-checks top-layout -- check-vt-tile check-vt-top check-utilization check-channels check-clock-insertion \
+  check-clock-insertion-bad xcheck &
 step scan-sim top-layout -- scan-sim-tile scan-sim-top scan-sim-top-bad &
 step ir-tiles top-layout -- ir-tiles &
 step handoff top-layout -- handoff &

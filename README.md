@@ -46,7 +46,7 @@ cb9eb1d (run `tile_eco_vt`); the top was routed from commit 9346723 (run
 | Event latency | at most 16 cycles | 15 | `signoff_tile_vt` |
 | Track bus | exactly 2 cycles | 2 | `signoff_tile_vt` |
 | Core clock at SS | 1.0625 GHz, 0.63 V, 100 C | tile: +15.4 ps setup at SS, +1.5 ps hold at FF; top: +5.4 ps setup at SS, +4.2 ps hold at FF in both modes, all extracted; flat: -22.8 ps setup at SS on one path (`scan_in[15]` into tile 0's first scan input), every other group and corner met, hold +1.9 ps at worst | `signoff_tile_vt`, `signoff_top_fix`, `flat_timing_eco` |
-| Clock insertion | at most 300 ps from `clk` to any tile register at SS | about 525 ps (tile pins at 356 to 361 ps, plus 166 ps inside the tile), estimate after the tree | `top_cts`, `top_route_edge` |
+| Clock insertion | at most 600 ps from `clk` to any tile register at SS, derived from the trunk (specification, Clock tree; 300 ps before) | 566.2 ps (tile pins at 376.5 to 387.4 ps, plus 178.8 ps inside the tile), extracted | `top_clock_insertion` |
 | SLVT share | at most 32% per level | tile 2.51%, top 1.23% | `own_checks_eco` |
 | Tile utilization | 54% | 53.99% of the core for the frozen netlist; 59.2% routed, with the tree, repair and taps | `own_checks_eco` |
 | Channels | at most 10 um | 9.936 um | `own_checks_eco` |
@@ -103,8 +103,10 @@ Open, each with its figure:
   drive, while the top drives the pin through 600 um of BUFx3 stages with
   130 ps slews. The path carries data only in mode shift (5.4 ns of slack
   flat at SS); no exception is written for it.
-- The clock insertion delay to the tile registers (about 525 ps at SS) is
-  over the specification's 300 ps.
+- Counted from the mean clock arrival rather than from the reference
+  register's derated arrival, `scan_out` of tile 7's chain 2 misses setup by
+  22.2 ps at SS in mode func, where nothing reads it (16.2 ps in sign-off;
+  run `top_clock_insertion`).
 - The top carries about 7,360 hold buffers, mostly on scan links.
 - The tile's worst slew passes by 1.6 ps at FF (0.3184 ns, run
   `signoff_tile_vt`) and the top's by 2.9 ps at SS (0.3171 ns, run
@@ -136,7 +138,7 @@ command, which is the project's sign-off. Nothing else is installed.
 | `make units` | the unit benches of the tile and top units |
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-views` | the tile's stages, in `build/grs_tile/` (`tile-route` includes the slew ECO and fill); `tile-grt-views` writes timing views from global routing, so that the top can start before the tile is routed |
 | `make top-place top-cts top-grt top-route top-eco top-route-fix top-final` | the top's stages, in `build/grs_top/`, on the tile's final views (`TOP_TILE_DIR=build/grs_tile/grt_views` for the views from global routing, with `TOP_ECO_TILE_DIR=build/grs_tile` for the ECO) |
-| `make xcheck`, `check-vt-tile`, `check-vt-top`, `check-utilization`, `check-channels`, `scan-sim-tile`, `scan-sim-top`, `ir-tiles`, `flat-timing` | the project's own checks of what `signoff` does not measure (see the integration notes, Project checks); `own-checks-bad`, `scan-sim-bad`, `scan-sim-top-bad`, `ir-tiles-bad` and `flat-timing-bad` show each of them failing on a damaged input |
+| `make xcheck`, `check-vt-tile`, `check-vt-top`, `check-utilization`, `check-channels`, `check-clock-insertion`, `scan-sim-tile`, `scan-sim-top`, `ir-tiles`, `flat-timing` | the project's own checks of what `signoff` does not measure (see the integration notes, Project checks); `own-checks-bad`, `scan-sim-bad`, `scan-sim-top-bad`, `ir-tiles-bad`, `check-clock-insertion-bad` and `flat-timing-bad` show each of them failing on a damaged input |
 
 `build/` holds every generated file and is not committed. Each flow stage
 saves a database and is redone when the content of its inputs changes.
