@@ -16,6 +16,7 @@ include flow/own_checks.mk
 include flow/scan_sim.mk
 include flow/flat_timing.mk
 include flow/ir_check.mk
+include flow/handoff.mk
 
 SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
@@ -60,10 +61,15 @@ own-ci: $(CI_SCAN_NETLIST)
 
 # CI: function checks, the tile through global placement with its checks,
 # the early checks of both levels, and the project checks that need no
-# routed layout. Make stops at the first failure, so reaching the summary
-# means that every step passed.
+# routed layout. The function checks run beside the tile's flow, each with
+# its own output, and every step must pass for the summary line.
+CI_FUNCTION_JOBS := 6
 TEST_STEPS := function-top function-tile tile-ci early own-ci
-test: $(TEST_STEPS)
+
+test:
+	@$(MAKE) --no-print-directory -j 4 --output-sync=target function-top function-tile tile-ci top-synth \
+		SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target early own-ci
 	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
 
 # Sign-off: both levels from the RTL to GDS, the signoff command on each,

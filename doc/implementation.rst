@@ -1,21 +1,24 @@
-Rila-GRS tile integration notes
-===============================
+Rila-GRS implementation notes
+=============================
 
 The sector tile ``grs_tile`` is hardened once and placed eight times in the
 top, in one row from west to east and all in orientation R0. The top relies
 on the figures below, and the tile's own flow rebuilds and checks them.
+What the chip sees of ``grs_top`` (outline, pins, supply, clocks, port
+budgets and views) is in the integration notes.
 
 Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the tile's registers, as the
-top's budgets do, so the clock insertion delay of either level does not eat
-into them. Every tile port is driven by a ``BUFx2_ASAP7_75t_R`` and every
-output sees 4 fF.
+top's budgets do (integration notes, Port budgets), so the clock insertion
+delay of either level does not eat into them. Every tile port is driven by
+a ``BUFx2_ASAP7_75t_R`` and every output sees 4 fF.
 
 Where a tile port meets a top port, the tile's budget is the top's budget
-plus the top's own path between its port and the tile pin. That path is one
-port buffer (``BUFx2_ASAP7_75t_R``) and up to 10 um of wire. At SS it takes
+for that port plus the top's own path between its port and the tile pin.
+That path is one port buffer (``BUFx2_ASAP7_75t_R``) and up to 10 um of
+wire. At SS it takes
 31.7 ps into a tile pin and 41.4 ps out to a top port with 4 fF, and with the
 5% late derate and the wire it is rounded up to 35 ps in and 45 ps out. The
 calorimeter and ``trk_in`` ports sit straight under the tile pins and
@@ -31,62 +34,50 @@ half inside.
 
    * - Ports
      - Direction
-     - Top budget (ps)
      - Top path (ps)
      - Tile budget, mode ``func`` (ps)
    * - ``cal_data``, ``cal_valid``
      - in
-     - 376
      - 35
      - 411
    * - ``trk_in``
      - in
-     - 329
      - 35
      - 364
    * - ``trk_out``
      - out
-     - 329
      - 45
      - 374
    * - ``list_data``, ``list_valid``, ``list_first``
      - out
-     - 423
      - 45
      - 468
    * - ``seam_w_in_*``, ``seam_e_in_*``
      - in
      -
-     -
      - 470.6 (half period)
    * - ``seam_w_out_*``, ``seam_e_out_*``
      - out
-     -
      -
      - 470.6 (half period)
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      -
-     -
      - 470.6 (half period)
    * - ``cfg_rdata``, ``cfg_rvalid``
      - out
-     -
      -
      - 470.6 (half period)
    * - ``rst_n``, ``frame_start``
      - in
      -
-     -
      - 470.6 (half period)
    * - ``scan_en``, ``scan_in``
      - in
      -
-     -
      - 470.6 (half period)
    * - ``scan_out``
      - out
-     -
      -
      - 470.6 (half period)
 
@@ -332,9 +323,8 @@ The top
 The top's flops are rebuilt as ``SDFHx1`` at the floorplan. After global
 placement they are cut into 16 equal strips by x, and strip ``k`` joins
 chain ``k`` on the link between the two tiles it lies between (before tile
-0 or after tile 7 at the ends). Chain ``k`` thus runs from ``scan_in[k]``
-through tiles 0 to 7 to ``scan_out[k]``, with about 143 top flops on the
-way.
+0 or after tile 7 at the ends). The chains and their lengths are listed
+in the integration notes (Scan).
 
 The ``clk`` tree is built by ``flow/top/cts.tcl`` itself, as a binary
 trunk of ``BUFx16f_ASAP7_75t_SL`` along the band, 20 rows above the tiles'
@@ -371,8 +361,8 @@ for the top, tried first, put the top's registers anywhere from 550 to
 356 to 361 ps and the top's registers at 448 to 484 ps before balancing
 (run ``top_cts``).
 
-The top routes signals on M2 to M7 and the clock on M5 to M7; over the
-tiles only M7 is free. Global routing assigns layers with their resistance
+The top's clock routes on M5 to M7, and over the tiles only M7 is free
+for its signals. Global routing assigns layers with their resistance
 in view and the most critical tenth of the nets first: with the stock
 assignment the scan links from the north middle to tile 0 ran 80 um a
 stage on M2 (46 ohm/um, against 19 on M5) and missed setup by 62 ps in mode
@@ -455,12 +445,17 @@ which it is seen to fail.
    * - ``check-channels``
      - every channel between tiles at most 10 um
    * - ``ir-tiles``
-     - static drop per rail of every tile instance at 1.25 times the
-       workload's power: the top's drop at the instance's pins plus the
-       tile's own, at most 3% of the supply
+     - the IR-drop report of every tile instance, described in the
+       integration notes (IR drop)
    * - ``flat-timing``
      - both levels' final netlists and parasitics together, in both modes
-       at SS and FF
+       at SS and FF, and in mode func a table of worst slack by tile port
+       group on the tile's views against flat (a group without a path
+       fails it)
+   * - ``check-clock-insertion``
+     - the routed top's arrival at every tile ``clk`` pin plus the latest
+       clock path of the tile's SS view, against the 600 ps that the
+       specification derives (Clock tree)
 
 Building and checking
 ---------------------

@@ -2,14 +2,17 @@
 
 IR_DIR := build/ir_check
 IR_FIGURES := $(IR_DIR)/figures
-IR_REPORT := $(IR_DIR)/ir_tiles.rpt
+HANDOFF_DIR ?= build/handoff
+IR_REPORT = $(HANDOFF_DIR)/ir_tiles.rpt
 IR_TILES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
 IR_CORES := 4
+IR_TOP_JOBS := 2
+IR_TOP_THREADS := 2
 
 # Databases under check: the final layouts (the placed ones, 3_place.odb
 # and 3_2_place.odb, serve for an early estimate)
-IR_TOP_DB ?= build/grs_top/6_final.odb
-IR_TILE_DB ?= build/grs_tile/6_final.odb
+IR_TOP_DB ?= $(TOP_DIR)/6_final.odb
+IR_TILE_DB ?= $(TILE_DIR)/6_final.odb
 
 # The kit's typical corner runs at 0.70 V. The limit is 3% of the supply at
 # 1.25 times the workload's power.
@@ -63,12 +66,13 @@ IR_TILE_RUNS = mkdir -p $(IR_FIGURES); cp $(IR_TILE_DB) $(IR_DIR)/grs_tile.odb; 
 
 # Top's drop at the tile pins, both rails at once: ir_top_runs(database,figures,logs)
 ir_top_runs = rm -f $(2)/top_* $(2)/bumps_*; \
-	$(call ir_each,VDD VSS,2,$(IR_ENV) IR_NET={} IR_TOP_DB=$(1) IR_TOP_SDC=$(TOP_SDC) IR_FIGURES=$(2) \
-		$(IR_OPENROAD) -threads 2 scripts/ir_top_drop.tcl,$(3),top)
+	$(call ir_each,VDD VSS,$(IR_TOP_JOBS),$(IR_ENV) IR_NET={} IR_TOP_DB=$(1) IR_TOP_SDC=$(TOP_SDC) IR_FIGURES=$(2) \
+		$(IR_OPENROAD) -threads $(IR_TOP_THREADS) scripts/ir_top_drop.tcl,$(3),top)
 
 # Table of both drops: ir_table(top database,figures,report)
-ir_table = $(IR_ENV) IR_TOP_DB=$(1) IR_TILE_DB=$(IR_TILE_DB) IR_SCALE=$(IR_SCALE) IR_LIMIT_PCT=$(IR_LIMIT_PCT) \
-	IR_FIGURES=$(2) IR_REPORT=$(3) tclsh scripts/ir_tiles.tcl
+ir_table = mkdir -p $(dir $(3)); $(IR_ENV) IR_TOP_DB=$(1) IR_TILE_DB=$(IR_TILE_DB) IR_SCALE=$(IR_SCALE) \
+	IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_FIGURES=$(2) IR_REPORT=$(3) IR_BENCH_LOG=$(IR_TRACE)/workload.log \
+	tclsh scripts/ir_tiles.tcl
 
 # Copy the databases, solve every tile instance and then the top with their
 # power, and add the drops

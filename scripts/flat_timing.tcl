@@ -364,6 +364,13 @@ report_wns -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 puts "flat: report $report written, [expr {[clock seconds] - $start}] s"
 
+# Time the tile port groups for the table against the tile's views
+if {$mode in $::env(FLAT_TABLE_MODES)} {
+  source scripts/tile_port_groups.tcl
+  report_tile_groups flat $tiles 0 $report
+  puts "flat: tile port groups timed, [expr {[clock seconds] - $start}] s"
+}
+
 # End with the verdict
 foreach problem $problems {
   puts "flat: miss: $problem"

@@ -95,3 +95,52 @@ proc connect_supplies {stage} {
     puts "$stage: $open instances had an open supply pin, connected by the global connection rules"
   }
 }
+
+# Count the pins with activity set by annotate_activity against all pins,
+# from report_activity_annotation. Returns annotated and total.
+proc annotated_pins {stage} {
+  utl::teeStringBegin
+  report_activity_annotation
+  set report [utl::teeStringEnd]
+  set annotated 0
+  set total 0
+  foreach line [split $report \n] {
+    if {[regexp {^\s*$} $line]} continue
+    if {![regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> source count]} {
+      error "$stage: unread line '$line' in report_activity_annotation"
+    }
+    incr total $count
+    if {$source ne "unannotated"} {
+      incr annotated $count
+    }
+  }
+  if {$total == 0} {
+    error "$stage: report_activity_annotation counted no pins"
+  }
+  return [list $annotated $total]
+}
+
+# Find the worst node of a rail in a voltage file of analyze_power_grid,
+# the lowest on VDD and the highest on VSS, among the named instances or
+# all. Returns the drop, then instance, layer, x and y in um.
+proc worst_node {path net supply {instances {}}} {
+  set file [open $path]
+  gets $file
+  set worst -1.0
+  set where {}
+  while {[gets $file line] >= 0} {
+    lassign [split $line ,] inst terminal layer x y voltage
+    if {$terminal ne $net} continue
+    if {$instances ne {} && $inst ni $instances} continue
+    set drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
+    if {$drop > $worst} {
+      set worst $drop
+      set where [list $inst $layer $x $y]
+    }
+  }
+  close $file
+  if {$where eq {}} {
+    error "no $net node in $path"
+  }
+  return [concat [list $worst] $where]
+}

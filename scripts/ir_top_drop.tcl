@@ -54,6 +54,9 @@ foreach tile $tiles {
   }
 }
 puts "$stage: activity on $tile_outputs tile outputs"
+lassign [annotated_pins $stage] annotated pins
+puts [format "%s: %d of %d pins annotated (%.1f%%), the rest propagated" $stage $annotated $pins \
+  [expr {100.0 * $annotated / $pins}]]
 set power [lindex [sta::design_power [sta::cmd_scene]] 3]
 puts [format "%s: power of the top's own cells %.2f mW" $stage [expr {1e3 * $power}]]
 
@@ -136,7 +139,9 @@ puts [format "%s: worst drop on the die %.3f mV at the workload's power" $stage 
 
 # Read the voltage at each tile's supply pins. The grid analysis ties all
 # supply pins of a macro to one node that draws the macro's current.
-set figures [list "worst $worst"]
+set sources [expr {$ports + $outputs + $tile_outputs}]
+set figures [list "worst $worst" "power $power" "sources $sources [expr {$sources + $missing}]" \
+  "pins $annotated $pins"]
 set file [open $voltages]
 gets $file
 while {[gets $file line] >= 0} {
@@ -145,6 +150,7 @@ while {[gets $file line] >= 0} {
   set drop [expr {$net eq "VDD" ? $supply - $node_voltage : $node_voltage}]
   if {![info exists pin_drop($inst)] || $drop > $pin_drop($inst)} {
     set pin_drop($inst) $drop
+    set pin_node($inst) [list $x $y]
   }
 }
 close $file
@@ -152,8 +158,15 @@ foreach tile $tiles {
   if {![info exists pin_drop($tile)]} {
     error "$stage: no voltage at the $net pins of $tile"
   }
-  puts [format "%s: %s pins drop %.3f mV" $stage $tile [expr {1e3 * $pin_drop($tile)}]]
-  lappend figures "drop $tile $pin_drop($tile)"
+  puts [format "%s: %s pins drop %.3f mV at (%s, %s) um" $stage $tile [expr {1e3 * $pin_drop($tile)}] {*}$pin_node($tile)]
+  lappend figures "drop $tile $pin_drop($tile)" "at $tile [join $pin_node($tile)]"
+}
+
+# Give each tile's origin and orientation, to place its own worst point on the die
+foreach tile $tiles {
+  set inst [$block findInst $tile]
+  lassign [$inst getOrigin] x y
+  lappend figures [format "origin %s %.3f %.3f %s" $tile [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]]
 }
 
 # Write the figures for the instance table

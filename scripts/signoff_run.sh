@@ -57,7 +57,7 @@ wait
 
 # Tile's detailed route to its final views, beside the top's placement,
 # tree and global route on the early views
-step tile-layout tile-grt -- tile-final tile-views &
+step tile-layout tile-grt -- tile-final tile-views handoff-tile &
 tile_layout=$!
 step top-grt tile-grt top-synth -- top-grt &
 top_grt=$!

@@ -1,0 +1,435 @@
+Rila-GRS integration notes
+==========================
+
+``grs_top`` is delivered as a routed hard block for the chip: eight
+``grs_tile`` instances in one row, with a band of top logic along their
+north side, on a die of 1,254.96 x 89.64 um (run ``top_route_edge``). You
+place it as a macro, feed its supply through the bump array, and drive its
+ports within the budgets given here. ``make handoff`` writes every view of
+both levels into ``build/handoff/``, and ``make ir-tiles`` writes the
+IR-drop report of every tile instance beside them.
+
+Every figure names the run that measured it.
+
+Outline
+-------
+
+The block is a rectangle with its origin at the lower-left corner. Every
+tile is placed in orientation R0 and held ``FIRM``, 4.32 um above the
+south edge, with channels of 9.936 um between neighbours (run
+``own_checks_eco``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - x (um)
+     - y (um)
+   * - ``u_tile0``
+     - 5.184 to 152.064
+     - 4.320 to 77.760
+   * - ``u_tile1``
+     - 162.000 to 308.880
+     - 4.320 to 77.760
+   * - ``u_tile2``
+     - 318.816 to 465.696
+     - 4.320 to 77.760
+   * - ``u_tile3``
+     - 475.632 to 622.512
+     - 4.320 to 77.760
+   * - ``u_tile4``
+     - 632.448 to 779.328
+     - 4.320 to 77.760
+   * - ``u_tile5``
+     - 789.264 to 936.144
+     - 4.320 to 77.760
+   * - ``u_tile6``
+     - 946.080 to 1,092.960
+     - 4.320 to 77.760
+   * - ``u_tile7``
+     - 1,102.896 to 1,249.776
+     - 4.320 to 77.760
+
+Pins
+----
+
+Every port is a pin of 24 x 192 nm on the die edge. The link and track
+ports stand straight under or over the tile pins that they meet, so each
+tile's links and track bus enter and leave within the tile's own width.
+The east and west edges carry no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Placement
+   * - south
+     - M3
+     - ``cal_data[2047:0]``, ``cal_valid[31:0]``
+     - under the tile pin of the same bit; tile ``t`` takes
+       ``cal_data[256t +: 256]``
+   * - south
+     - M5
+     - ``trk_in[2047:0]``
+     - under the tile pin of the same bit
+   * - north
+     - M5
+     - ``trk_out[2047:0]``
+     - at the x of the tile pin, which is the x of ``trk_in`` of the same
+       bit
+   * - north
+     - M3
+     - ``list_data[319:0]``, ``list_valid[7:0]``, ``list_first[7:0]``
+     - at the x of the tile pin
+   * - north
+     - M5
+     - ``clk``, ``axi_clk``, ``scan_clk``, ``rst_n``, ``axi_rst_n``,
+       ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``,
+       ``s_axi_*`` (153 ports)
+     - at the middle of the edge, the clocks nearest the centre, 96 nm
+       apart
+
+The abstract (``grs_top.lef``) gives every pin's exact place.
+
+Power and layers
+----------------
+
+The block's signals route on M2 to M7. Its grid has M1 and M2 rails, M7
+vertical straps over the whole die, and M8 horizontal and M9 vertical
+straps that carry power alone. The abstract gives the M9 straps as the
+supply pins of ``VDD`` and ``VSS`` and covers every layer up to M9 over the
+whole die, so the chip routes no signal across the block. The chip may add
+power on M8 and M9 over the block, joined to the block's straps of the
+same net.
+
+Supply enters only through the bump array. Bump ``(i, j)`` stands at
+``(25 + 50i, 25 + 50j)`` um from the block's origin and carries ``VDD``
+where ``i + j`` is even and ``VSS`` where it is odd. Each bump feeds the
+M9 straps of its net under a 20 um square centred on it. Over this die
+that gives two rows of 25 bumps (``j`` of 0 and 1), 25 on each net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a net (um)
+   * - M7
+     - vertical
+     - 0.544
+     - 4.32
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.4
+   * - M9
+     - vertical
+     - 3.2
+     - 10.0
+
+The M9 straps of the two nets alternate, so every 20 um bump pad covers
+two straps of its own net. The tiles' supply pins are their M6 straps,
+which the block's M7 straps feed; you make no connection to a tile.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Period
+     - What you provide
+   * - ``clk``
+     - 941.176 ps (1.0625 GHz)
+     - the core clock
+   * - ``axi_clk``
+     - 1,882.352 ps
+     - ``clk`` divided by two outside the block, rising on alternate
+       rising edges of ``clk`` and in phase with it at the ports
+   * - ``scan_clk``
+     - 10 ns
+     - the shift clock, asynchronous to both
+
+Every path between ``clk`` and ``axi_clk`` is timed in one core period and
+passes no synchronizer, so any skew between the two ports counts against
+those paths.
+
+``test_mode`` selects the clock of every register through two clock
+multiplexers: at 0 they pass ``clk`` and ``axi_clk``, at 1 they pass
+``scan_clk``. Hold ``test_mode`` at 0 in mode ``func`` and at 1 in mode
+``shift``; the constraints take it as a constant in each mode.
+
+The insertion delay from the ``clk`` port to the tile registers is about
+525 ps at SS (runs ``top_cts`` and ``top_route_edge``). The timing models
+carry the tree's latency in their arcs, so you time the block's ports
+against the clocks at the ports.
+
+Resets
+------
+
+``rst_n`` is synchronous to ``clk`` and active low. It also frames the
+calorimeter links, since the tiles have no other way to find an event's
+first word. If ``rst_n`` is low in cycle ``r - 1`` and high from cycle
+``r`` on, word 0 of the first event must be presented at ``cal_data`` in
+cycle ``r + 6``, and every later event follows 54 cycles after the one
+before. Release ``rst_n`` exactly 6 cycles before an event's word 0: a
+release in any other cycle mixes two events in every list from then on. A
+low pulse of one cycle is enough, and the words presented until cycle
+``r + 5`` are dropped.
+
+``axi_rst_n`` is synchronous to ``axi_clk``, active low, and resets the
+AXI slave and its global registers alone. You can assert it on its own:
+the datapath and the tiles' configuration run on through it. The
+interface description gives the slave's behaviour around both resets.
+
+Scan
+----
+
+The block has 16 scan chains, and chain ``k`` runs from ``scan_in[k]``
+through tiles 0 to 7 to ``scan_out[k]``. Each chain holds 382 or 383 flops
+of every tile and one strip of 143 or 144 of the top's flops, between the
+two tiles named below. The scan flop (``SDFHx1``) has only an inverting
+output, so a chain with an odd number of flops inverts the shifted data.
+The lengths come from the trace of the final netlists in run
+``own_checks_eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Top flops between
+     - Shifted data
+   * - 0
+     - 3,199
+     - tiles 0 and 1
+     - inverted
+   * - 1
+     - 3,207
+     - tiles 0 and 1
+     - inverted
+   * - 2
+     - 3,199
+     - tiles 1 and 2
+     - inverted
+   * - 3, 4
+     - 3,207
+     - tiles 2 and 3
+     - inverted
+   * - 5
+     - 3,199
+     - tiles 2 and 3
+     - inverted
+   * - 6
+     - 3,207
+     - tiles 3 and 4
+     - inverted
+   * - 7
+     - 3,208
+     - tiles 3 and 4
+     - not inverted
+   * - 8
+     - 3,199
+     - tiles 3 and 4
+     - inverted
+   * - 9
+     - 3,207
+     - tiles 3 and 4
+     - inverted
+   * - 10
+     - 3,199
+     - tiles 4 and 5
+     - inverted
+   * - 11
+     - 3,207
+     - tiles 4 and 5
+     - inverted
+   * - 12, 14
+     - 3,207
+     - tiles 5 and 6
+     - inverted
+   * - 13
+     - 3,199
+     - tiles 5 and 6
+     - inverted
+   * - 15
+     - 3,208
+     - tiles 6 and 7
+     - not inverted
+
+In mode ``shift`` (``test_mode`` at 1) every register of the block and the
+tiles shifts on ``scan_clk``. ``scan_en`` and ``scan_in`` are timed on
+``scan_clk`` with an input budget of 2 ns, a fifth of the period,
+``scan_out`` with an output budget of 2 ns, and every functional port with
+the same 2 ns, since the tester holds it on ``scan_clk``. Hold ``scan_en``
+at 0 in mode ``func``. The clock gates take ``scan_en`` on their test
+enable, so every register is clocked while it is 1.
+
+Port budgets
+------------
+
+A budget is the delay outside the block, counted from the mean arrival of
+the port's clock at the block's registers, so the clock tree's insertion
+delay does not eat into it. Every input is assumed to be driven by a
+``BUFx2_ASAP7_75t_R``, and every output to see 4 fF. Every minimum delay
+is 0. The budgets of mode ``func`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - Budget (ps)
+   * - ``cal_data``, ``cal_valid``
+     - in
+     - ``clk``
+     - 376
+   * - ``trk_in``
+     - in
+     - ``clk``
+     - 329
+   * - ``trk_out``
+     - out
+     - ``clk``
+     - 329
+   * - ``list_data``, ``list_valid``, ``list_first``
+     - out
+     - ``clk``
+     - 423
+   * - ``s_axi_*``
+     - in, out
+     - ``axi_clk``
+     - 941
+   * - ``rst_n``
+     - in
+     - ``clk``
+     - 470.6 (half a period)
+   * - ``axi_rst_n``
+     - in
+     - ``axi_clk``
+     - 941.2 (half a period)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``clk``
+     - 188.2 (a fifth of a period)
+
+``test_mode`` and ``scan_en`` are held constant in mode ``func`` and have no
+budget there. In mode ``shift`` every port has the 2 ns given under Scan.
+The SDC files of the hand-off state each budget with the register that
+stands for the mean arrival (``-reference_pin``).
+
+The tile's timing models hold for a transition at each data input pin of
+8 to 30 ps at SS, 6 to 25 ps at the typical corner and 4 to 20 ps at FF
+(run ``views_slew_sweep`` in ``tile_views_flat``). At ``clk`` they hold for
+up to 30 ps at SS and 25 ps at the other corners, and they are written for
+20, 16 and 14 ps there, the slews that the top's tree delivers. Each model
+states the top of its range as ``max_transition`` on every input pin, so
+the top's repair and the electrical check of sign-off hold the top to it.
+The bottom of the range is not checked, and no driver of the top comes
+below it (the fastest tile pin sees 8.8 ps at SS and 4.0 ps at FF).
+
+The input checks of the models are measured on the routed tile with its
+extracted parasitics and the derates of its SDC, each input driven by its
+slew alone, setup at the top of the range and hold at its bottom. They are
+not the checks that ``write_timing_model`` writes, because those leave out
+the derates. A tile input path gains 0.3 to 0.38 ps of delay for every ps
+of input slew, so inside the range a model is never optimistic and at most
+8 ps pessimistic at SS, 6 ps at the typical corner and 5 ps at FF. Above
+the range it is optimistic by about a third of the excess slew. The
+clock-to-output arcs are single tables of the late delay, so hold on the
+tile's outputs reads 10 to 24 ps better on the models than flat, and the
+top keeps that margin itself (flat timing checks it).
+
+Views
+-----
+
+``make handoff`` writes the views from the final databases of both levels.
+It runs no flow stage but ``tile-views``, which writes the tile's timing
+models where they are out of date. Each folder holds the same set of views
+for its level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (``build/handoff/grs_top/``, ``build/handoff/grs_tile/``)
+     - Content
+     - Corner
+   * - ``grs_top.gds``, ``grs_tile.gds``
+     - layout; the top's GDS holds the tile's in every instance
+     -
+   * - ``grs_top.lef``, ``grs_tile.lef``
+     - abstract: pins, supply pins and obstructions
+     -
+   * - ``*_ss.lib``
+     - timing model
+     - SS, 0.63 V, 100 C
+   * - ``*_tt.lib``
+     - timing model
+     - TT, 0.70 V, 25 C (the corner of the power and IR figures)
+   * - ``*_ff.lib``
+     - timing model
+     - FF, 0.77 V, 0 C
+   * - ``grs_top.v``, ``grs_tile.v``
+     - final Verilog netlist, without fillers and taps; ``grs_top.v``
+       instantiates ``grs_tile``
+     -
+   * - ``grs_top.spef``, ``grs_tile.spef``
+     - parasitics extracted from the routed level; the top's SPEF holds
+       the top's own nets, the tile's SPEF the tile's
+     - the kit's one set of extraction rules
+   * - ``*_func.sdc``, ``*_shift.sdc``
+     - constraints of modes ``func`` and ``shift``, written at SS
+     -
+
+Each timing model is written in an openroad session with its corner alone
+loaded, from the constraints of mode ``func`` with the clock tree's latency
+inside and no source latency. The library in each file takes the flow's
+name of its corner (``grs_top_slow`` in ``grs_top_ss.lib``, for example).
+The top's models give the setup and hold of each input as single values,
+computed with the input drive of the port budgets, so they hold for inputs
+driven as strongly as by a ``BUFx2_ASAP7_75t_R``. The ASAP7 kit has one set of
+extraction rules, so one SPEF serves both the maximum and the minimum RC
+corner.
+
+The tile's abstract and timing models are also kept under ``views/`` in
+the repository, each beginning with a line that says it is generated by
+``make views``. ``signoff`` compares them with the views of every rebuild
+(check ``rebuilt``), so they change only together with the tile.
+
+IR drop
+-------
+
+The report ``build/handoff/ir_tiles.rpt`` gives, for every tile instance
+and rail, the worst static drop at 1.25 times the peak workload's power at
+TT, split into the top's drop at the instance's supply pins and the tile's
+own drop, against the limit of 3% of the supply (21 mV at 0.70 V). It
+names the worst point of each instance in die coordinates, the activity
+source and the share of pins that carry the traced activity.
+
+The peak workload is the testbench's ``workload`` test: every link valid
+in every cycle, the seam caps reached in every tile and direction, and
+random data on the track bus. The worst instance is ``u_tile3`` on VDD at
+15.65 mV (2.24%): 12.48 mV from the top and 3.18 mV inside the tile (run
+``own_checks_eco``).
+
+Open items
+----------
+
+- Flat timing misses one path in mode ``func`` at SS by 22.8 ps, from
+  ``scan_in[15]`` into the scan input of tile 0's first flop of chain 15,
+  which the tile's view passes by 15.2 ps (run ``flat_timing_eco``).
+- The insertion delay to the tile registers, about 525 ps at SS, is over
+  the specification's 300 ps (runs ``top_cts`` and ``top_route_edge``).
+- The worst slew of the top passes by 2.9 ps at SS (run
+  ``signoff_top_fix``), that of the tile by 1.6 ps at FF (run
+  ``signoff_tile_vt``).
+- The power and the drops of the IR report rest on parasitics estimated
+  from placement.
+- The views come from a build made stage by stage. The whole
+  ``make signoff`` run has not yet been made, and its views and figures
+  replace these.
