@@ -7,6 +7,8 @@ TILE_DIR := build/grs_tile
 TILE_FILES ?= rtl/files.f
 TILE_SDC := sdc/grs_tile_func.sdc
 TILE_SHIFT_SDC := sdc/grs_tile_shift.sdc
+# Threads of every stage up to placement, fixed so that a rebuild repeats
+# the recorded figures
 TILE_THREADS := 8
 
 export FLOW_HOME TILE_TOP TILE_DIR TILE_FILES TILE_SDC TILE_SHIFT_SDC TILE_THREADS

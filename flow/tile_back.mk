@@ -1,6 +1,8 @@
 # Tile back end: clock tree, routing, final views
 
-TILE_BACK_THREADS := 10
+# Threads of every back-end stage. The router's and the repairs' results
+# depend on the thread count, so the recorded figures hold at this count only.
+TILE_BACK_THREADS := 12
 # Last detailed-route iteration (the router's own default is 64)
 TILE_DROUTE_END_ITER := 64
 TILE_SLOW_LIBS := $(PLACE_LIBS)
@@ -103,9 +105,9 @@ $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb
 		-r $(FLOW_HOME)/util/def2stream.py,6_final_gds)
 	@grep -E "ERROR|All LEF cells" $(TILE_DIR)/logs/6_final_gds.log
 
-# Liberty models, one openroad session a corner, from the func SDC without
-# a driving cell on clk: write_timing_model would count that cell into
-# every arc
+# Liberty models, one openroad session a corner. The views script drops
+# the SDC's driving cell and measures the input checks itself at the ends
+# of the slew range.
 tile-views: $(foreach corner,slow typical fast,$(TILE_DIR)/grs_tile_$(corner).lib)
 
 $(TILE_VIEW_SDC): $(TILE_SDC)
@@ -113,7 +115,7 @@ $(TILE_VIEW_SDC): $(TILE_SDC)
 	@grep -q "^set_driving_cell .* \[all_inputs -no_clocks\]$$" $@ || \
 		{ echo "tile-views: no set_driving_cell on [all_inputs] in $<"; rm -f $@; exit 1; }
 
-$(TILE_DIR)/grs_tile_%.lib: $(TILE_DIR)/6_final.odb $(TILE_VIEW_SDC) flow/tile/views.tcl $(TILE_BACK_COMMON) \
+$(TILE_DIR)/grs_tile_%.lib: $(TILE_DIR)/6_final.odb $(TILE_VIEW_SDC) flow/tile/views.tcl flow/tile/view_checks.tcl $(TILE_BACK_COMMON) \
 		$(TILE_SLOW_LIBS) $(TILE_FAST_LIBS) $(TILE_TYPICAL_LIBS)
 	$(call tile_run,env TILE_VIEW_CORNER=$* $(TILE_BACK_OPENROAD) flow/tile/views.tcl,views_$*)
 	@grep -E "^view " $(TILE_DIR)/logs/views_$*.log
@@ -122,6 +124,6 @@ $(TILE_DIR)/grs_tile_%.lib: $(TILE_DIR)/6_final.odb $(TILE_VIEW_SDC) flow/tile/v
 # the tile is routed in detail. The top's sign-off reads the final views.
 tile-grt-views: $(foreach corner,slow fast,$(TILE_DIR)/grt_views/grs_tile_$(corner).lib)
 
-$(TILE_DIR)/grt_views/grs_tile_%.lib: $(TILE_DIR)/5_1_grt.odb $(TILE_VIEW_SDC) flow/tile/grt_views.tcl $(TILE_BACK_COMMON)
+$(TILE_DIR)/grt_views/grs_tile_%.lib: $(TILE_DIR)/5_1_grt.odb $(TILE_VIEW_SDC) flow/tile/grt_views.tcl flow/tile/view_checks.tcl $(TILE_BACK_COMMON)
 	$(call tile_run,env TILE_VIEW_CORNER=$* TILE_BACK_THREADS=2 $(TILE_BACK_OPENROAD) flow/tile/grt_views.tcl,grt_views_$*)
 	@grep -E "^grt_view " $(TILE_DIR)/logs/grt_views_$*.log

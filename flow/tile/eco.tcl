@@ -19,13 +19,15 @@ read_tile_corners {slow fast}
 read_db $out/5_2_droute.odb
 rename_nets_apart eco
 set_asap7_rules
-set ::clock_tree_built 1
-read_sdc $::env(TILE_SDC)
 
-# The extraction is the same at every corner
+# Read the extraction, the same at every corner, ahead of the constraints,
+# as sign-off does: the port budgets take their reference register from the
+# arrivals seen when the SDC is read
 foreach corner {slow fast} {
   read_spef -corner $corner $out/5_3_extract.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
 
 # The kit's slew limit, which is also the ECO's threshold (ps). The ECO
 # reads the same extraction as sign-off (323.5 ps on the worst pin in both),

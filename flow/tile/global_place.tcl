@@ -176,12 +176,16 @@ foreach side {west east} {
 # Remove the synthesis buffers, so that repair buffers by placement
 remove_buffers
 
-# Place, driven by timing and routability
-global_placement -timing_driven -routability_driven -density 0.65
+# Place, driven by timing and routability, at a density just above the
+# utilization that the repairs and the tree bring (about 59%). At 0.65 the
+# cells bunched into 9 um bins up to 95% full after the tree, and the east
+# edge stayed nearly empty.
+global_placement -timing_driven -routability_driven -density 0.60
 
 # Stitch the scan chains by location: the flops are cut into equal chains
 # by x, and each chain runs south along the west half of its strip and back
-# north along the east half, so that it starts and ends near the scan pins
+# north along the east half, so that it starts and ends near the scan pins.
+# The tree's stage orders each chain again by clock arrival.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {

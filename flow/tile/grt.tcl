@@ -10,8 +10,6 @@ set_thread_count $::env(TILE_BACK_THREADS)
 read_tile_corners {slow fast}
 read_db $out/4_cts.odb
 set_asap7_rules
-set ::clock_tree_built 1
-read_sdc $::env(TILE_SDC)
 
 # Route signals on M2 to M6 and the clock on M4 to M6, under the top's M7
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -24,13 +22,20 @@ foreach {layer adjustment} $::env(TILE_LAYER_ADJUSTMENT) {
 # Route globally
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# Read the constraints once the routed wires are estimated, so that the
+# port budgets count from the arrivals of those wires
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
 report_tile_slack global_route
 
-# Repair what global routing's wires broke, then reroute the changed nets
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 6
+# Repair what global routing's wires broke, then reroute the changed nets.
+# The margins are those of the tree's stage, and the slew margin keeps the
+# routed wires 5% under the limit at sign-off.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -setup_margin 10 -hold_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

@@ -68,12 +68,13 @@ set branches [hang_tree $enable_net 6 3 BUFx12f_ASAP7_75t_R scan_en_branch]
 global_connect
 puts "place: scan_en tree of $branches branches and $leaves leaves"
 
-# Repair slew, capacitance and fanout
-repair_design
+# Repair slew, capacitance and fanout, 10% inside the limits, because
+# routed wires load the drivers more than the estimate
+repair_design -slew_margin 10 -cap_margin 10
 
 # Repair setup at SS, with the derates and uncertainty of mode func
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # Legalize and check
 detailed_placement
