@@ -7,7 +7,7 @@ endif
 TOP_DIR := build/grs_top
 TOP_FILES ?= rtl/files.f
 TOP_SDC := sdc/grs_top_func.sdc
-TOP_THREADS := 4
+TOP_THREADS := 3
 TOP_PICTURE := build/grs_top_place.png
 
 # Tile views: the top is placed and routed globally on the views from the

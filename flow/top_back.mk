@@ -1,6 +1,15 @@
 # Top back end: clock trees, routing, final database and GDS
 
-TOP_BACK_THREADS := 8
+# Threads of each stage, which the whole run shares out beside the tile's
+# sign-off. The detailed route takes most of them.
+TOP_CTS_THREADS := 3
+TOP_GRT_THREADS := 3
+TOP_RETIME_THREADS := 4
+TOP_ROUTE_THREADS := 12
+TOP_EXTRACT_THREADS := 12
+TOP_ECO_THREADS := 4
+TOP_FINAL_THREADS := 4
+
 # Last detailed-route iteration, so that a route that stalls ends within
 # about two hours at 8 threads
 TOP_DROUTE_END_ITER := 12
@@ -12,12 +21,13 @@ TOP_TILE_GDS ?= $(TOP_TILE_DIR)/6_final.gds
 # Global-route capacity kept back on each layer, as a fraction
 TOP_LAYER_ADJUSTMENT := M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 
-export TOP_BACK_THREADS TOP_DROUTE_END_ITER TOP_SLOW_LIBS TOP_FAST_LIBS TOP_LAYER_ADJUSTMENT
+export TOP_DROUTE_END_ITER TOP_SLOW_LIBS TOP_FAST_LIBS TOP_LAYER_ADJUSTMENT
 
-TOP_BACK_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_BACK_THREADS)
+# OpenROAD with the thread count of a stage: $(call top_back_openroad,THREADS)
+top_back_openroad = env TOP_BACK_THREADS=$(1) openroad -no_init -no_splash -exit -threads $(1)
 TOP_BACK_COMMON := flow/common/asap7.tcl flow/tile/corners.tcl flow/top/corners.tcl scripts/vt_share.tcl
 
-.PHONY: top-cts top-grt top-route top-eco top-route-fix top-final
+.PHONY: top-cts top-grt top-retime top-route top-route-fix top-eco top-final
 
 # Clock trees, repair at SS and FF, detailed placement
 top-cts: $(TOP_DIR)/4_cts.odb
@@ -27,66 +37,83 @@ $(TOP_DIR)/4_cts.stamp: $(TOP_DIR)/3_place.stamp FORCE
 		"LIBS=$(TOP_SLOW_LIBS) $(TOP_FAST_LIBS)"
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.stamp $(TOP_DIR)/3_place.odb
-	$(call top_run,$(TOP_BACK_OPENROAD) flow/top/cts.tcl,4_cts)
+	$(call top_run,$(call top_back_openroad,$(TOP_CTS_THREADS)) flow/top/cts.tcl,4_cts)
 	@grep -E "^cts " $(TOP_DIR)/logs/4_cts.log
 
-# Global route and repair
+# Global route and repair on the tile's global-route views
 top-grt: $(TOP_DIR)/5_1_grt.odb
 
 $(TOP_DIR)/5_1_grt.stamp: $(TOP_DIR)/4_cts.stamp FORCE
 	@$(STAMP) $@ $< flow/top/grt.tcl "LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)"
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.stamp $(TOP_DIR)/4_cts.odb
-	$(call top_run,$(TOP_BACK_OPENROAD) flow/top/grt.tcl,5_1_grt)
+	$(call top_run,$(call top_back_openroad,$(TOP_GRT_THREADS)) flow/top/grt.tcl,5_1_grt)
 	@grep -E "^(global_route|repaired) " $(TOP_DIR)/logs/5_1_grt.log
 
-# Detailed route and fill
-top-route: $(TOP_DIR)/5_route.odb
-
-$(TOP_DIR)/5_route.stamp: $(TOP_DIR)/5_1_grt.stamp FORCE
-	@$(STAMP) $@ $< flow/top/droute.tcl "END_ITER=$(TOP_DROUTE_END_ITER)"
-
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp $(TOP_DIR)/5_1_grt.odb
-	$(call top_run,$(TOP_BACK_OPENROAD) flow/top/droute.tcl,5_route)
-	@grep -E "^\[INFO DRT-0199\]" $(TOP_DIR)/logs/5_route.log | tail -1
-
-# Timing and slew ECO on the routed top, with its parasitics extracted in a
-# session of their own and the tile's final views. TOP_ECO_TILE_DIR names
-# the views, where the top was routed on the tile's global-route views.
-top-eco: $(TOP_DIR)/5_3_eco.odb
+# Re-timing and repair on the tile's final views, with global-route
+# parasitics, and an incremental global route. TOP_ECO_TILE_DIR names the
+# final views, where the top was placed on the tile's global-route views.
+# The stage stops while those views are missing, so that the top is routed
+# in detail once, on the tile's final timing.
+top-retime: $(TOP_DIR)/5_2_retime.odb
 
 TOP_ECO_TILE_DIR ?= $(TOP_TILE_DIR)
 TOP_ECO_SLOW_LIBS := $(TOP_PLACE_LIBS) $(TOP_ECO_TILE_DIR)/grs_tile_slow.lib
 TOP_ECO_FAST_LIBS := $(call asap7_copies,FF,L) $(call asap7_copies,FF,R) $(call asap7_copies,FF,SL) \
 	$(TOP_ECO_TILE_DIR)/grs_tile_fast.lib
+TOP_ECO_VIEWS := env TOP_SLOW_LIBS="$(TOP_ECO_SLOW_LIBS)" TOP_FAST_LIBS="$(TOP_ECO_FAST_LIBS)"
 
-$(TOP_DIR)/5_3_extract.stamp: $(TOP_DIR)/5_route.stamp FORCE
-	@$(STAMP) $@ $< flow/common/extract.tcl flow/common/net_names.tcl $(ASAP7)/rcx_patterns.rules
-
-$(TOP_DIR)/5_3_extract.spef: $(TOP_DIR)/5_3_extract.stamp $(TOP_DIR)/5_route.odb
-	$(call top_run,env EXTRACT_THREADS=$(TOP_BACK_THREADS) EXTRACT_ODB=$(TOP_DIR)/5_2_droute.odb \
-		EXTRACT_SPEF=$@ $(TOP_BACK_OPENROAD) flow/common/extract.tcl,5_3_extract)
-
-$(TOP_DIR)/5_3_eco.stamp: $(TOP_DIR)/5_3_extract.stamp FORCE
-	@$(STAMP) $@ $< flow/top/eco.tcl flow/common/net_names.tcl $(TOP_BACK_COMMON) $(TOP_SDC) $(TOP_ECO_TILE_DIR)/grs_tile_slow.lib \
+$(TOP_DIR)/5_2_retime.stamp: $(TOP_DIR)/5_1_grt.stamp FORCE
+	@for view in $(TOP_ECO_TILE_DIR)/grs_tile_slow.lib $(TOP_ECO_TILE_DIR)/grs_tile_fast.lib; do \
+		test -s $$view || { echo "top-retime: no final tile view $$view"; exit 1; }; done
+	@$(STAMP) $@ $< flow/top/retime.tcl $(TOP_BACK_COMMON) $(TOP_SDC) $(TOP_ECO_TILE_DIR)/grs_tile_slow.lib \
 		$(TOP_ECO_TILE_DIR)/grs_tile_fast.lib "LIBS=$(TOP_ECO_SLOW_LIBS) $(TOP_ECO_FAST_LIBS)" \
-		"LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)" "END_ITER=$(TOP_DROUTE_END_ITER)"
+		"LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)"
 
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_3_eco.stamp $(TOP_DIR)/5_3_extract.spef
-	$(call top_run,env TOP_SLOW_LIBS="$(TOP_ECO_SLOW_LIBS)" TOP_FAST_LIBS="$(TOP_ECO_FAST_LIBS)" \
-		$(TOP_BACK_OPENROAD) flow/top/eco.tcl,5_3_eco)
-	@grep -E "^eco|^\[INFO DRT-0199\]" $(TOP_DIR)/logs/5_3_eco.log | tail -6
+$(TOP_DIR)/5_2_retime.odb: $(TOP_DIR)/5_2_retime.stamp $(TOP_DIR)/5_1_grt.odb
+	$(call top_run,$(TOP_ECO_VIEWS) $(call top_back_openroad,$(TOP_RETIME_THREADS)) flow/top/retime.tcl,5_2_retime)
+	@grep -E "^retime" $(TOP_DIR)/logs/5_2_retime.log
 
-# Route again the nets of any marker that the ECO's detailed route left,
-# with an obstruction on the marker
-top-route-fix: $(TOP_DIR)/5_4_route_fix.odb
+# Detailed route, once
+top-route: $(TOP_DIR)/5_3_droute.odb
 
-$(TOP_DIR)/5_4_route_fix.stamp: $(TOP_DIR)/5_3_eco.stamp FORCE
+$(TOP_DIR)/5_3_droute.stamp: $(TOP_DIR)/5_2_retime.stamp FORCE
+	@$(STAMP) $@ $< flow/top/droute.tcl "END_ITER=$(TOP_DROUTE_END_ITER)"
+
+$(TOP_DIR)/5_3_droute.odb: $(TOP_DIR)/5_3_droute.stamp $(TOP_DIR)/5_2_retime.odb
+	$(call top_run,$(call top_back_openroad,$(TOP_ROUTE_THREADS)) flow/top/droute.tcl,5_3_droute)
+	@grep -E "^route" $(TOP_DIR)/logs/5_3_droute.log
+
+# Route again the nets of any marker that the detailed route left, with an
+# obstruction on the marker. With no marker, the database passes unchanged.
+top-route-fix: $(TOP_DIR)/5_3_route_fix.odb
+
+$(TOP_DIR)/5_3_route_fix.stamp: $(TOP_DIR)/5_3_droute.stamp FORCE
 	@$(STAMP) $@ $< flow/top/route_fix.tcl "END_ITER=$(TOP_DROUTE_END_ITER)"
 
-$(TOP_DIR)/5_4_route_fix.odb: $(TOP_DIR)/5_4_route_fix.stamp $(TOP_DIR)/5_3_eco.odb
-	$(call top_run,$(TOP_BACK_OPENROAD) flow/top/route_fix.tcl,5_4_route_fix)
-	@grep -E "^route_fix" $(TOP_DIR)/logs/5_4_route_fix.log | tail -4
+$(TOP_DIR)/5_3_route_fix.odb: $(TOP_DIR)/5_3_route_fix.stamp $(TOP_DIR)/5_3_droute.odb
+	$(call top_run,$(call top_back_openroad,$(TOP_ROUTE_THREADS)) flow/top/route_fix.tcl,5_3_route_fix)
+	@grep -E "^route_fix" $(TOP_DIR)/logs/5_3_route_fix.log | tail -4
+
+# Extraction in a session of its own, then a threshold-voltage ECO on the
+# routed top with the tile's final views, and fill. The ECO swaps cells
+# within their footprint only, so nothing is routed again.
+top-eco: $(TOP_DIR)/5_4_eco.odb
+
+$(TOP_DIR)/5_4_extract.stamp: $(TOP_DIR)/5_3_route_fix.stamp FORCE
+	@$(STAMP) $@ $< flow/common/extract.tcl flow/common/net_names.tcl $(ASAP7)/rcx_patterns.rules
+
+$(TOP_DIR)/5_4_extract.spef: $(TOP_DIR)/5_4_extract.stamp $(TOP_DIR)/5_3_route_fix.odb
+	$(call top_run,env EXTRACT_THREADS=$(TOP_EXTRACT_THREADS) EXTRACT_ODB=$(TOP_DIR)/5_3_route_fix.odb \
+		EXTRACT_SPEF=$@ $(call top_back_openroad,$(TOP_EXTRACT_THREADS)) flow/common/extract.tcl,5_4_extract)
+
+$(TOP_DIR)/5_4_eco.stamp: $(TOP_DIR)/5_4_extract.stamp FORCE
+	@$(STAMP) $@ $< flow/top/eco.tcl flow/common/net_names.tcl $(TOP_BACK_COMMON) $(TOP_SDC) $(TOP_ECO_TILE_DIR)/grs_tile_slow.lib \
+		$(TOP_ECO_TILE_DIR)/grs_tile_fast.lib "LIBS=$(TOP_ECO_SLOW_LIBS) $(TOP_ECO_FAST_LIBS)"
+
+$(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_4_eco.stamp $(TOP_DIR)/5_4_extract.spef
+	$(call top_run,$(TOP_ECO_VIEWS) $(call top_back_openroad,$(TOP_ECO_THREADS)) flow/top/eco.tcl,5_4_eco)
+	@grep -E "^eco" $(TOP_DIR)/logs/5_4_eco.log | tail -8
 
 # Final database, netlist, parasitics and GDS, with the tile's GDS merged
 # into each tile instance
@@ -94,11 +121,11 @@ top-final: $(TOP_DIR)/6_final.gds
 
 TOP_GDS_FILES := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_TILE_GDS)
 
-$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_4_route_fix.stamp FORCE
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_4_eco.stamp FORCE
 	@$(STAMP) $@ $< flow/top/final.tcl
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp $(TOP_DIR)/5_4_route_fix.odb
-	$(call top_run,$(TOP_BACK_OPENROAD) flow/top/final.tcl,6_final)
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp $(TOP_DIR)/5_4_eco.odb
+	$(call top_run,$(call top_back_openroad,$(TOP_FINAL_THREADS)) flow/top/final.tcl,6_final)
 
 $(TOP_DIR)/6_final_gds.stamp: $(TOP_DIR)/6_final.stamp FORCE
 	@$(STAMP) $@ $< $(TOP_TILE_GDS) $(TOP_TILE_LEF)

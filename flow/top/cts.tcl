@@ -116,19 +116,98 @@ proc drive {name x y loads} {
   return [$inst findITerm A]
 }
 
-# Segments: each of the top's registers joins the tile pin nearest in x
+# Find the pin that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Collect the short links between the top's registers: a data input driven
+# by another register's output, directly or through one cell, within 20 um
+set register_x [dict create]
+foreach iterm $register_loads {
+  lassign [$iterm getAvgXY] found x y
+  dict set register_x [[$iterm getInst] getName] [um $x]
+}
+set links {}
+foreach iterm $register_loads {
+  set capture [$iterm getInst]
+  set data [$capture findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+  set driver [net_driver [$data getNet]]
+  if {$driver eq "NULL"} continue
+  set sources [list [$driver getInst]]
+  foreach input [[$driver getInst] getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      set source [net_driver [$input getNet]]
+      if {$source ne "NULL"} {
+        lappend sources [$source getInst]
+      }
+    }
+  }
+  foreach launch $sources {
+    if {![dict exists $register_x [$launch getName]] || $launch eq $capture} continue
+    set launch_x [dict get $register_x [$launch getName]]
+    set capture_x [dict get $register_x [$capture getName]]
+    if {abs($launch_x - $capture_x) <= 20.0} {
+      lappend links [list [expr {min($launch_x, $capture_x)}] [expr {max($launch_x, $capture_x)}]]
+    }
+  }
+}
+
+# Segments: the boundary between the segments of tiles t and t + 1 lies
+# where the fewest short links cross it, nearest the middle. The seam's
+# link registers sit in the band above each channel, midway between two
+# tile pins, and a boundary at the middle put the two stages of a link on
+# different trunk branches: 490 endpoints then fell below the hold margin at
+# FF, the worst at -22 ps, since the derates act on both clock paths below
+# the branch point.
+set boundaries {}
+for {set t 0} {$t < 7} {incr t} {
+  set west [lindex $tile_pin_x $t]
+  set east [lindex $tile_pin_x [expr {$t + 1}]]
+  set middle [expr {($west + $east) / 2.0}]
+  set nearby {}
+  foreach link $links {
+    if {[lindex $link 1] >= $west && [lindex $link 0] <= $east} {
+      lappend nearby $link
+    }
+  }
+  set best {}
+  for {set x [expr {$west + $pitch / 8.0}]} {$x <= $east - $pitch / 8.0} {set x [expr {$x + 0.5}]} {
+    set crossing 0
+    foreach link $nearby {
+      if {[lindex $link 0] < $x && [lindex $link 1] >= $x} {
+        incr crossing
+      }
+    }
+    set offset [expr {abs($x - $middle)}]
+    if {![llength $best] || $crossing < [lindex $best 0] ||
+        ($crossing == [lindex $best 0] && $offset < [lindex $best 1])} {
+      set best [list $crossing $offset $x]
+    }
+  }
+  lassign $best crossing offset boundary
+  lappend boundaries $boundary
+  puts [format "cts: segments %d and %d meet at x %.2f um, %d short links across" $t [expr {$t + 1}] \
+    $boundary $crossing]
+}
 for {set t 0} {$t < 8} {incr t} {
   set segment($t) {}
 }
 foreach iterm $register_loads {
-  lassign [$iterm getAvgXY] found x y
-  set nearest 0
-  for {set t 1} {$t < 8} {incr t} {
-    if {abs([um $x] - [lindex $tile_pin_x $t]) < abs([um $x] - [lindex $tile_pin_x $nearest])} {
-      set nearest $t
+  set x [dict get $register_x [[$iterm getInst] getName]]
+  set index 0
+  foreach boundary $boundaries {
+    if {$x >= $boundary} {
+      incr index
     }
   }
-  lappend segment($nearest) $iterm
+  lappend segment($index) $iterm
 }
 set segment_nets {}
 set segment_pins {}
@@ -273,33 +352,33 @@ estimate_parasitics -placement
 report_tile_slack tree
 report_top_clock tree
 
-# Balancing by hand at SS: the eight tile pins to the latest of them, each
-# segment's registers to its tile's registers, and the axi_clk tree to the
-# clk tree, since the two clocks are in phase at their ports.
-proc arrival_at {pin_name clock} {
+# Balancing by hand: the eight tile pins to the latest of them at SS, each
+# segment's registers to its tile's registers at FF, and the axi_clk tree to
+# the clk tree at FF, since the two clocks are in phase at their ports.
+proc arrival_at {pin_name clock {corner slow}} {
   set pin [sta::find_pin $pin_name]
   if {$pin eq "NULL" || $pin eq ""} {
     error "cts: no pin $pin_name"
   }
   set vertex [lindex [$pin vertices] 0]
   set arrival [::clock_arrival::at_vertex $vertex rise]
-  if {![dict exists $arrival $clock slow]} {
-    error "cts: $pin_name has no $clock arrival at slow"
+  if {![dict exists $arrival $clock $corner]} {
+    error "cts: $pin_name has no $clock arrival at $corner"
   }
-  return [sta::time_sta_ui [dict get $arrival $clock slow]]
+  return [sta::time_sta_ui [dict get $arrival $clock $corner]]
 }
 
-proc tile_pin_arrival {tile} {
+proc tile_pin_arrival {tile {corner slow}} {
   sta::worst_slack_cmd max
-  return [arrival_at u_tile$tile/clk clk]
+  return [arrival_at u_tile$tile/clk clk $corner]
 }
 
-proc segment_arrival {t} {
+proc segment_arrival {t corner} {
   sta::worst_slack_cmd max
   set sum 0.0
   set pins [dict get $::segment_pins $t]
   foreach name $pins {
-    set sum [expr {$sum + [arrival_at $name clk]}]
+    set sum [expr {$sum + [arrival_at $name clk $corner]}]
   }
   return [expr {$sum / [llength $pins]}]
 }
@@ -358,34 +437,219 @@ for {set t 0} {$t < 8} {incr t} {
   delay_loads tile${t}_clk [get_pins u_tile$t/clk] BUFx2_ASAP7_75t_R "tile_pin_arrival $t" $latest
 }
 
-# Balance each segment against its tile's registers. The tile's view gives
-# the earliest and latest register after its clk pin, and the port budgets
-# count from the middle of the two, as the tile's mean.
-set view [open $::env(TOP_TILE_LIB)]
+# Balance each segment against its tile's registers at FF, where hold is
+# decided. The tile's fast view gives the earliest and latest register
+# after its clk pin, and the port budgets count from the middle of the two,
+# as the tile's mean. The delay stages are the trunk's buffer, which scales
+# from FF to SS as the trunk and the tile's tree do. BUFx2_ASAP7_75t_R
+# stages balanced at SS left the top's registers 15 ps before the tile's
+# at FF, which every input into a tile pin then paid in hold, since the
+# input budgets count from the top's mean.
+set tile_fast_view [lsearch -inline -glob $::env(TOP_FAST_LIBS) *grs_tile*]
+if {$tile_fast_view eq ""} {
+  error "cts: no tile view among TOP_FAST_LIBS"
+}
+set view [open $tile_fast_view]
 set text [read $view]
 close $view
 set pattern {KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
 foreach kind {min max} {
   if {![regexp [string map [list KIND $kind] $pattern] $text -> tree($kind)]} {
-    error "cts: no ${kind}_clock_tree_path in $::env(TOP_TILE_LIB)"
+    error "cts: no ${kind}_clock_tree_path in $tile_fast_view"
   }
 }
 set insertion [expr {($tree(min) + $tree(max)) / 2}]
 for {set t 0} {$t < 8} {incr t} {
-  set tile_registers [expr {[tile_pin_arrival $t] + $insertion}]
-  puts [format "cts: tile %d registers at %.1f ps (pin plus %.1f ps of insertion)" $t $tile_registers $insertion]
+  set tile_registers [expr {[tile_pin_arrival $t fast] + $insertion}]
+  puts [format "cts: tile %d registers at %.1f ps at FF (pin plus %.1f ps of insertion)" $t $tile_registers $insertion]
   if {[llength [dict get $segment_pins $t]]} {
-    delay_loads segment$t [get_pins clk_segment${t}_root/A] BUFx2_ASAP7_75t_R "segment_arrival $t" \
+    delay_loads segment$t [get_pins clk_segment${t}_root/A] $trunk_cell "segment_arrival $t fast" \
       $tile_registers [list [expr {[lindex $tile_pin_x $t] + 4.0}] $tap_y]
   }
 }
 
-# Balance the axi_clk tree against the clk tree
-set core_mean [mean_clock_arrival clk slow]
-delay_loads slave_registers [net_loads slave_clk] BUFx2_ASAP7_75t_R "mean_clock_arrival axi_clk slow" $core_mean
+# Balance the axi_clk tree against the clk tree at FF
+set core_mean [mean_clock_arrival clk fast]
+delay_loads slave_registers [net_loads slave_clk] $trunk_cell "mean_clock_arrival axi_clk fast" $core_mean
 detailed_placement
 estimate_parasitics -placement
 report_top_clock balanced
+
+# Stitch each chain's share of the top's flops again, now that their clocks
+# are known. Placement stitched them west to east, and a link whose capture
+# flop hangs on a later branch than its launch flop, or on the other clock,
+# missed hold by up to 41 ps at FF: the derates act on every part of the two
+# clock paths that they don't share. The share keeps its flops and its link,
+# and is ordered by clock, then segment, then the tree buffer that clocks
+# each flop, each from the latest to the earliest arrival at FF, so that
+# only the few links between groups launch earlier than they capture.
+proc fast_arrival {inst} {
+  set vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0]
+  set arrival [::clock_arrival::at_vertex $vertex rise]
+  dict for {clock corners} $arrival {
+    if {[dict exists $corners fast]} {
+      return [list $clock [sta::time_sta_ui [dict get $corners fast]]]
+    }
+  }
+  error "cts: [$inst getName] has no clock arrival at fast"
+}
+
+# Find the branch of a flop up its tree: a segment or the axi_clk chain
+proc clock_branch {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set level 0} {$level < 40} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set name [[$driver getInst] getName]
+    if {[regexp {^clk_segment(\d+)_root$} $name -> segment]} {
+      return segment$segment
+    }
+    if {[string match clk_axi_chain_* $name]} {
+      return axi
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "cts: no segment above [$flop getName]"
+}
+
+# Order the keys of a dict of {arrival item} lists by mean arrival, latest first
+proc latest_first {groups} {
+  set ranked {}
+  dict for {key members} $groups {
+    set sum 0.0
+    foreach member $members {
+      set sum [expr {$sum + [lindex $member 0]}]
+    }
+    lappend ranked [list [expr {$sum / [llength $members]}] $key]
+  }
+  set keys {}
+  foreach entry [lsort -real -decreasing -index 0 $ranked] {
+    lappend keys [lindex $entry 1]
+  }
+  return $keys
+}
+
+sta::worst_slack_cmd max
+set removed 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  # Walk back from scan_out to the chain's share: the exit pin takes the
+  # share's last flop, the entry net feeds its first
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set load NULL
+  set share {}
+  set exit_pin NULL
+  set entry_net NULL
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      if {![llength $share]} {
+        set exit_pin $load
+      }
+      lappend share $inst
+      set load [$inst findITerm SI]
+      set net [$load getNet]
+      set entry_net $net
+      continue
+    }
+    if {[$inst isBlock]} {
+      if {[llength $share]} {
+        break
+      }
+      set load [$inst findITerm [string map {scan_out scan_in} [[$driver getMTerm] getName]]]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set load [$inst findITerm A]
+    } else {
+      error "cts: chain $chain runs through [$inst getName] ($master)"
+    }
+    set net [$load getNet]
+  }
+  if {![llength $share] || $exit_pin eq "NULL"} {
+    error "cts: chain $chain has no share of the top's flops"
+  }
+
+  # Group the share by clock and branch, and each group by tree buffer
+  set branches [dict create]
+  set buffers [dict create]
+  foreach flop $share {
+    lassign [fast_arrival $flop] clock arrival
+    set tree_buffer [[[net_driver [[$flop findITerm CLK] getNet]] getInst] getName]
+    set member [list $arrival [list [lindex [$flop getLocation] 0] $flop]]
+    set branch [list $clock [clock_branch $flop]]
+    dict lappend branches $branch $member
+    dict lappend buffers $branch $tree_buffer $member
+  }
+  set order {}
+  set groups 0
+  foreach branch [latest_first $branches] {
+    set by_buffer [dict create]
+    foreach {tree_buffer member} [dict get $buffers $branch] {
+      dict lappend by_buffer $tree_buffer $member
+    }
+    foreach tree_buffer [latest_first $by_buffer] {
+      set flops {}
+      foreach member [dict get $by_buffer $tree_buffer] {
+        lappend flops [lindex $member 1]
+      }
+      foreach entry [lsort -integer -index 0 $flops] {
+        lappend order [lindex $entry 1]
+      }
+      incr groups
+    }
+  }
+
+  # Cut the old links and join the share in the new order
+  set stale {}
+  foreach flop $share {
+    set pin [$flop findITerm SI]
+    lappend stale [$pin getNet]
+    $pin disconnect
+  }
+  lappend stale [$exit_pin getNet]
+  $exit_pin disconnect
+  set previous $entry_net
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  $exit_pin connect $previous
+
+  # Remove the buffers that only fed the old links
+  while {[llength $stale]} {
+    set net [lindex $stale 0]
+    set stale [lrange $stale 1 end]
+    if {[llength [$net getBTerms]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [net_driver $net]
+    if {$loads || $driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} continue
+    set input [[[$driver getInst] findITerm A] getNet]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    lappend stale $input
+    incr removed
+  }
+  puts "cts: chain $chain stitched through its [llength $order] top flops in $groups clock groups"
+}
+puts "cts: $removed buffers of the old scan links removed"
+
+# Repair the slew of the new links
+estimate_parasitics -placement
+repair_design
 
 # Read the constraints again, so that the port budgets count from the mean
 # clock arrival at the top's registers
@@ -398,9 +662,10 @@ report_checks -path_delay max -group_path_count 20 -digits 1 > $reports/tree_set
 write_db $out/4_1_tree.odb
 
 # Repair setup, then hold at both corners, with the margins of global
-# routing. Most hold misses are on scan links, QN straight to SI, between registers
-# on different branches, where the derates take up to 17 ps at FF; the
-# default cap of 20% of the instances stopped the repair short of them.
+# routing. Most hold buffers go on the inputs into tile pins, which the port
+# budgets launch at the early arrival of a register at the top's mean. The
+# cap of 60% of the instances stays from the west-to-east scan links, whose
+# repair stopped at the default 20%.
 repair_timing -setup -setup_margin 25 -repair_tns 100
 repair_timing -hold -hold_margin 12 -max_buffer_percent 60
 repair_shift_hold 12

@@ -11,8 +11,15 @@ set_thread_count $::env(TOP_BACK_THREADS)
 read_top_corners {slow fast}
 read_db $out/4_cts.odb
 set_asap7_rules
+
+# Estimate the wires, read the constraints and estimate again, as in every
+# stage that times with wires. Sign-off reads its SPEF before and after the
+# SDC, so at_mean_arrival picks its reference registers with the wires in
+# view; read without them, it picked one 18 ps later than sign-off's.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
 
 # Route signals on M2 to M7 and the clock on M5 to M7. Over the tiles only
 # M7 is free, which the tiles' abstracts leave open.
@@ -29,6 +36,10 @@ pin_access
 # and missed setup by 62 ps in mode func after repair.
 global_route -congestion_report_file $reports/congestion.rpt -critical_nets_percentage 10 \
   -resistance_aware -verbose
+
+# Read the constraints again with the global-route wires
+estimate_parasitics -global_routing
+read_sdc $::env(TOP_SDC)
 estimate_parasitics -global_routing
 report_tile_slack global_route
 

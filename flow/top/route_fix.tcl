@@ -1,25 +1,24 @@
-# Top route fix: route again the nets that the ECO's detailed route left in
-# violation, with a routing obstruction on each marker
-#
-# A marker that survives every iteration sits where a net's wire cannot
-# keep its spacing, here beside a supply via stack in a channel. The
-# obstruction on the marker's box keeps the net's new wire at spacing from
-# that spot, and is removed again once the route is done. With no marker
-# left by the ECO, the database is saved unchanged.
+# Top route fix
+
+# A marker that survives every iteration of the detailed route sits where a
+# net's wire cannot keep its spacing, beside a supply via stack. Its signal
+# nets lose their wires and are routed again under an obstruction on the
+# marker's box, which is removed once the route is done. With no marker
+# left, the database is saved unchanged.
 
 source flow/common/asap7.tcl
 set out $::env(TOP_DIR)
 set reports $out/reports
 set_thread_count $::env(TOP_BACK_THREADS)
 
-read_db $out/5_3_eco.odb
+read_db $out/5_3_droute.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Read the ECO's router report: a type line, a sources line and a box line
-# for each marker
-set report $reports/eco_drc.rpt
+# Read the router's report: a type line, a sources line and a box line for
+# each marker
+set report $reports/route_drc.rpt
 if {![file exists $report]} {
   error "route_fix: no router report $report"
 }
@@ -41,7 +40,7 @@ foreach line $lines {
     error "route_fix: unparsed line in $report: $line"
   }
 }
-puts "route_fix: [llength $markers] markers in the ECO's router report"
+puts "route_fix: [llength $markers] markers in the router's report"
 
 if {[llength $markers]} {
   set_routing_layers -signal M2-M7 -clock M5-M7
@@ -89,4 +88,4 @@ if {[llength $markers]} {
   global_connect
 }
 
-write_db $out/5_4_route_fix.odb
+write_db $out/5_3_route_fix.odb
