@@ -260,6 +260,16 @@ through the west half of its strip and back north through the east half, so
 that it starts and ends near the scan pins. ``SDFHx1`` has only an inverting
 output, so every chain inverts at each flop.
 
+After the tree is built, each chain is stitched again in clock order. Its
+flops are grouped by clock leaf and joined from the latest leaf to the
+earliest, taking leaves within 4 ps of the latest nearest first, so that
+few links launch earlier than they capture. The chain keeps its flops, its
+length and its ``scan_in`` and ``scan_out`` buffers. Stitched by location
+alone, with a hold margin of 10 ps, 2,808 scan inputs missed hold before
+repair and took most of 5,114 hold buffers; in clock order 550 did, and the
+tree's repair inserted 2,381 (run ``tile_closure``). The reordered chains
+are about 7 mm longer.
+
 Placement builds the ``scan_en`` tree itself: the scan enables are grouped by
 the cells of a 24 x 12 grid over the core, each group under a
 ``BUFx4f_ASAP7_75t_R`` at its centre, and these under 18 ``BUFx12f`` at the
@@ -275,14 +285,18 @@ built, and the tree uses only ``BUFx12f`` and ``BUFx16f`` in SLVT with a
 100 ps after the free ones at SS, and the balancer then delayed every free
 register to match. Clock wires are estimated as M5.
 
-After the tree the SDC is read again, so that the port budgets count from
-the mean arrival at the registers, and hold is repaired with a margin of
-6 ps at FF. The margin covers what flat timing loses against the tile
-alone. Most hold buffers sit on scan links, whose two flops hang on
-different branches.
+After the tree the SDC is read again, after a parasitic estimate, so that
+the port budgets count from the mean arrival at the registers. Setup is
+repaired with a margin of 10 ps and hold with 10 ps at FF, which covers what
+flat timing loses against the tile alone, and slew and capacitance keep 10%
+margins at placement and global routing. Global routing reads the SDC only
+once its wires are estimated.
 
-Global routing keeps back half of M2, 30% of M3 and 20% of M4 to M6 for
-detours. Signals use M2 to M6 and the clock M4 to M6, under the top's M7.
+Global placement runs at a target density of 0.60. At 0.65 the fullest
+9 um bins stood at 95% after the tree, and the router's first iteration
+left 13,709 markers; at 0.60 they stand at 84% and it left 12,735 (run
+``tile_closure``). Global routing keeps back half of M2, 30% of M3 and 20%
+of M4 to M6 for detours. Signals use M2 to M6 and the clock M4 to M6, under the top's M7.
 Global and detailed routing are separate stages, so a failed detailed
 route restarts from ``5_1_grt.odb``.
 
@@ -324,7 +338,11 @@ The top's flops are rebuilt as ``SDFHx1`` at the floorplan. After global
 placement they are cut into 16 equal strips by x, and strip ``k`` joins
 chain ``k`` on the link between the two tiles it lies between (before tile
 0 or after tile 7 at the ends). The chains and their lengths are listed
-in the integration notes (Scan).
+in the integration notes (Scan). Once the tree is balanced, the tree stage
+stitches each strip again, ordered by clock, then by segment, then by the
+tree buffer that clocks each flop, each group from the latest to the
+earliest arrival at FF, so that only the links between groups launch
+earlier than they capture. The strip keeps its flops and its link.
 
 The ``clk`` tree is built by ``flow/top/cts.tcl`` itself, as a binary
 trunk of ``BUFx16f_ASAP7_75t_SL`` along the band, 20 rows above the tiles'
@@ -337,22 +355,32 @@ top edge:
    the middle of the band drives the two halves. A repeater stands every
    half tile pitch (78.4 um), so every tile pin sees the same wire and the
    same eight stages from the clock multiplexer.
-#. Each of the top's registers joins the segment of the tile pin nearest
-   to it in x. The tree builder then builds only the eight segments' local
-   trees and the ``axi_clk`` tree (``clock_tree_synthesis -clk_nets``), and
-   leaves the trunk alone.
+#. Each of the top's registers joins a segment by x. The boundary between
+   the segments of two neighbouring tiles lies where the fewest links
+   between registers less than 20 um apart cross it, nearest the middle,
+   so that the two stages of a seam link, in the band above the channel,
+   share their branch. The tree builder then builds only the eight
+   segments' local trees and the ``axi_clk`` tree
+   (``clock_tree_synthesis -clk_nets``), and leaves the trunk alone.
 
 The trunk's buffers are held in place (``FIRM``) once legalized. Three
-steps follow by script at SS, each inserting ``BUFx2_ASAP7_75t_R`` ahead of
-the loads until the measure is within half a stage of its target:
+steps follow by script, each inserting delay stages ahead of the loads
+until the measure is within half a stage of its target:
 
-#. Every tile pin is delayed to the latest tile pin. The trunk leaves them
-   within 5 ps, so none is delayed.
-#. Each segment, at its root's input, is delayed to its tile's registers:
-   the tile pin plus the middle of the view's ``min_clock_tree_path`` and
-   ``max_clock_tree_path``.
-#. The ``axi_clk`` tree is delayed to the ``clk`` tree's mean arrival,
-   because the two clocks are in phase at their ports.
+#. Every tile pin is delayed at SS to the latest tile pin, with
+   ``BUFx2_ASAP7_75t_R``. The trunk leaves them within 5 ps, so none is
+   delayed.
+#. Each segment, at its root's input, is delayed at FF to its tile's
+   registers: the tile pin plus the middle of the fast view's
+   ``min_clock_tree_path`` and ``max_clock_tree_path``.
+#. The ``axi_clk`` tree is delayed at FF to the ``clk`` tree's mean
+   arrival, because the two clocks are in phase at their ports.
+
+Steps 2 and 3 use ``BUFx16f_ASAP7_75t_SL`` stages, which scale from FF to
+SS as the trunk and the tile's tree do. Balanced at SS with
+``BUFx2_ASAP7_75t_R``, the top's registers stood 15 ps before the tiles'
+at FF, and every input into a tile pin lost that hold margin (run
+``top_hold``).
 
 Without the third step every transfer from the AXI registers to the core
 registers missed hold by about 380 ps at SS. The tree builder's own tree
@@ -366,8 +394,9 @@ for its signals. Global routing assigns layers with their resistance
 in view and the most critical tenth of the nets first: with the stock
 assignment the scan links from the north middle to tile 0 ran 80 um a
 stage on M2 (46 ohm/um, against 19 on M5) and missed setup by 62 ps in mode
-func. Hold repair may add buffers up to 60% of the instance count, since
-the scan links between registers on different branches need about 5,000.
+func. Hold repair may add buffers up to 60% of the instance count. About
+1,900 go in after the tree, 1,400 of them on the inputs into tile pins
+(run ``top_hold``).
 
 The rows stop 1.08 um inside the die at the north and south edges. The
 grid's M2 to M7 via stacks stand on every rail under the M7 straps, and on
@@ -385,35 +414,44 @@ arrival, as mode shift launches it on ``scan_clk``. Under the func
 constraints ``scan_en`` is held low and its paths go untimed, and mode
 shift missed hold at the top's SE pins by 39 ps.
 
-The routed top gets a timing and slew ECO (``flow/top/eco.tcl``,
-``5_3_eco.odb``) before the final stage. It reads the extracted wires of
-the routed top and the tile's final views (``TOP_ECO_TILE_DIR``, where the
-top was routed on the tile's global-route views), and nets that the repair
-changes get global-route estimates. The resizer repairs slew and
-capacitance with 10% margins, setup with 10 ps and hold with 5 ps, and
-hold from ``scan_en`` as above; the new and resized cells alone are
-legalized, the other cells locked, and the nets whose pins changed lose
-their wires. OpenROAD's detailed router then routes the whole top again
-from its guides (its first two iterations cover every net, 19 minutes
-each at 10 threads, and the whole route took 47 minutes) and the rows are
-filled again. Sign-off on the result passed setup (+5.4 ps at SS), hold
-(+4.2 ps at FF, +4.1 ps in mode shift) and slew (run ``signoff_top_eco``).
+The top is placed, given its trees and routed globally on the tile's views
+from global routing, so that it can go ahead while the tile is routed in
+detail. Once the tile's final views exist, a re-timing stage
+(``flow/top/retime.tcl``, ``5_2_retime.odb``) times the top on them
+(``TOP_ECO_TILE_DIR``) with global-route parasitics and repairs slew with
+25% and capacitance with 20% margins, setup with 50 ps and hold with 20 ps,
+hold from ``scan_en`` as above, and every tile pin on a tie net gets a tie
+cell of its own. The margins cover what extraction takes from the
+global-route estimates: on the routed top of run ``top_route_edge`` the same
+netlist read +19.0 ps of setup and +9.8 ps of hold on the estimates and
+-19.6 ps and -7.1 ps extracted, with up to 25 ps of hold lost on one
+endpoint (run ``top_retime``). The moved nets are routed globally again,
+and the top is then routed in detail once (``5_3_droute.odb``).
 
-A marker that the router keeps through every iteration goes to a stage of
-its own (``flow/top/route_fix.tcl``, ``5_4_route_fix.odb``): each marker's
-signal nets lose their wires, a routing obstruction covers the marker's
-box, the router runs again, and the obstructions are removed. The one
-marker of the first routes lay on M3 between the ``VSS`` via stack under
-an M7 strap and the ``scan_en`` branch of a column of scan flops in the
-channel between tiles 5 and 6. With no marker left, the stage saves the
-database unchanged.
+The router keeps a few markers through every iteration on M3 beside the
+supply via stacks in the band and the channels, mostly on ``scan_en``
+branches. The one box where every earlier route left a marker is kept out
+of the signal wires during the route. A marker that still survives goes
+to the route-fix stage (``flow/top/route_fix.tcl``, ``5_3_route_fix.odb``):
+its signal nets lose their wires, a routing obstruction covers its box,
+the router runs again, and the obstructions are removed. With no marker
+left, the stage saves the database unchanged.
 
-The ECO reads the SDC before the SPEF, so ``at_mean_arrival`` picks its
-reference registers without wire parasitics. Sign-off reads the SPEF
-first, and the port budgets then count from a register whose arrival is
-18 ps earlier: ``scan_in[15]`` into tile 0 reads -31.2 ps in the ECO and
--13.0 ps in sign-off on the same database and SPEF. Paths between
-registers and macros are not affected.
+The routed top is extracted in a session of its own and gets a
+threshold-voltage ECO (``flow/top/eco.tcl``, ``5_4_eco.odb``) on the
+tile's final views. The flavours share footprint and pins, so nothing is
+routed again. Loads go to RVT and drivers to SLVT for pins within 5% of
+their slew limit, cells on setup paths under 1% of the period go to LVT
+and then SLVT, and cells on hold paths under 3 ps at FF go to RVT, each
+swap kept only where its goal improves and the other check keeps its
+margin. The rows are then filled.
+
+Every stage that times reads or estimates the parasitics before the SDC,
+and again after it, as sign-off reads SPEF, SDC and SPEF, so that
+``at_mean_arrival`` picks the budgets' reference register from wired
+arrivals. Read the other way round, the earlier ECO picked a register 18 ps
+later than sign-off's, and ``scan_in[15]`` into tile 0 read -31.2 ps there
+against -13.0 ps in sign-off on the same database.
 
 The top's grid joins the tiles' M6 straps from M7, in a macro grid whose
 halo is one row tall. A halo of two rows took the vias off the first rail

@@ -308,3 +308,53 @@ not give. Each record is in this folder under the name in the first column.
      - -
      - -
      - latest tile register 566.2 ps at SS; the specification's limit derived as 600 ps; ``check-clock-insertion`` PASS
+   * - ``tile_views_flat``
+     - 402dc47
+     - tile views against flat timing on the final databases of ``tile_eco_vt`` and ``top_route_fix``, func at SS and FF
+     - -22.8 (flat, func SS)
+     - -
+     - +2.6 (flat, func FF)
+     - -
+     - -
+     - -
+     - table PASS, every port group timed; bounded views: 805 tile pins over 30 ps at SS on the existing top
+   * - ``handoff_views``
+     - c129f63
+     - ``make handoff``, ``make views`` and ``make ir-tiles`` on the final databases of ``tile_eco_vt`` and ``top_route_fix``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 22 views written; worst tile-instance drop 15.65 mV (2.24%, ``u_tile3`` VDD)
+   * - ``top_hold``
+     - 3c0f06d
+     - top tree and global route on the placement of ``top_route_edge``, re-stitched and balanced at FF
+     - +26.1
+     - 0.0
+     - +7.1 (func and shift)
+     - 0
+     - -
+     - 16,924 top cells
+     - hold buffers 7,234 to 1,905 at the tree, 28 to 7 at global route
+   * - ``tile_closure``
+     - 3c0f06d
+     - tile placement at density 0.60, tree with the chains in clock order, global route with 10 ps margins; iteration 0 of three detailed routes
+     - +20.3 (estimate)
+     - 0.0
+     - +9.2 (estimate)
+     - 0
+     - 11,830 to 13,709 after iteration 0
+     - 44,032 cells
+     - hold buffers 3,500 to 2,381 after the tree; route runtime not cut; no full route
+   * - ``top_retime``
+     - 3c0f06d
+     - top re-timed on the tile's final views with 60 ps pin limits, then one detailed route, stopped in iteration 7
+     - +50.5 (estimate)
+     - 0.0
+     - +19.8 (estimate)
+     - 0
+     - 24 after iteration 6
+     - 20,109 buffers
+     - ``scan_in[15]`` +97.0 ps on estimates; 24 M3 markers beside supply via stacks remain

@@ -7,8 +7,16 @@ shopt -s inherit_errexit
 stamp=$1
 shift
 
+# Hash a file's content with its name but not its folder, so that a build
+# folder that moves keeps its stamps; a missing file fails
+file_digest() {
+  local hash
+  hash=$(sha256sum < "$1" | cut -d' ' -f1) || return 1
+  printf '%s %s\n' "$hash" "${1##*/}"
+}
+
 # Hash each input: NAME=VALUE is a setting, @LIST a file list and every
-# file in it, anything else a file; a missing file fails
+# file in it, anything else a file
 digest() {
   local input
   for input in "$@"; do
@@ -18,13 +26,13 @@ digest() {
         ;;
       @*)
         local list=${input#@}
-        sha256sum "$list"
+        file_digest "$list"
         grep -v -E '^[[:space:]]*($|#|//)' "$list" | while read -r file; do
-          sha256sum "$file" || exit 1
+          file_digest "$file" || exit 1
         done
         ;;
       *)
-        sha256sum "$input"
+        file_digest "$input"
         ;;
     esac
   done

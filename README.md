@@ -38,7 +38,10 @@ routed from commit d484a0a (run `tile_route`) and given its slew ECO at
 cb9eb1d (run `tile_eco_vt`); the top was routed from commit 9346723 (run
 `top_route_edge`) and given its ECO and route fix at c3d75f7 (runs
 `top_eco`, `top_route_fix`), all with the RTL of the freeze. Only
-`signoff` figures are signed off.
+`signoff` figures are signed off. The flow at this commit differs from the
+one that built those databases (scan order after the tree, repair margins,
+bounded tile views, the top's re-timing stage) and has not yet been run
+whole, so no figure below comes from it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -62,7 +65,8 @@ cb9eb1d (run `tile_eco_vt`); the top was routed from commit 9346723 (run
 Closed at this commit:
 
 - The specification, interface and review table, with the proof of the seam
-  queue's bounds.
+  queue's bounds, and the clock insertion limit derived from the trunk
+  (600 ps at SS, measured 566.2 ps, run `top_clock_insertion`).
 - Full RTL of both levels, frozen at 1ea7ffe.
 - The reference model and the self-checking testbench; `make test` runs
   `signoff run --only lock,design,bench,mutants,coverage` on the top and
@@ -73,55 +77,80 @@ Closed at this commit:
   budgets through `at_mean_arrival`.
 - Scan: 16 chains in the tile (382 or 383 flops each) and 16 at the top
   (about 143 of the top's flops each, then tiles 0 to 7), stitched by
-  location; `scan-sim-tile` and `scan-sim-top` shift a pattern through
-  every chain of the final netlists, and `scan-sim-top-bad` shows the
-  top's order rule failing a chain that runs through tile 3 before tile 2.
-- The tile: SIGNOFF PASS (run `signoff_tile_vt`), 26 checks, after a slew
-  ECO by threshold-voltage swap on the routed tile that needs no new
-  routing (run `tile_eco_vt`).
-- The top: SIGNOFF PASS (run `signoff_top_fix`), 29 checks, DRC, LVS,
-  timing at every corner in both modes, slew, IR, equivalence, `rtl` and
-  the tile's own run among them. A timing and slew ECO on the routed top
-  with its extraction (run `top_eco`) cleared -19.6 ps of setup, -7.1 ps
-  of hold and 7 slew pins, and a route fix under an obstruction cleared
-  the router's last marker (run `top_route_fix`).
-- The top's clock trunk along the band: tile pins within 5 ps of each
-  other, the top's registers within 39 ps (run `top_route_edge`).
+  location and again in clock order once the trees are built;
+  `scan-sim-tile` and `scan-sim-top` shift a pattern through every chain,
+  and `scan-sim-top-bad` shows the top's order rule failing a chain that
+  runs through tile 3 before tile 2.
+- The tile: SIGNOFF PASS (run `signoff_tile_vt`), 26 checks, on the
+  database of the earlier flow.
+- The top: SIGNOFF PASS (run `signoff_top_fix`), 29 checks, on the
+  database of the earlier flow.
 - The project's own checks (`make xcheck`, `check-vt-*`,
-  `check-utilization`, `check-channels`, `scan-sim-*`, `ir-tiles`,
-  `flat-timing`), each seen to fail on a damaged input.
-- `make signoff`, which builds both levels from a clean checkout to GDS and
-  runs `signoff` and the project's checks. Every stage of both levels is
-  redone when the content of its inputs changes.
+  `check-utilization`, `check-channels`, `check-clock-insertion`,
+  `scan-sim-*`, `ir-tiles`, `flat-timing` with its table of the tile's
+  views against flat timing), each seen to fail on a damaged input.
+- `make handoff`, which writes every hand-off view of both levels, and the
+  IR report of every tile instance (run `handoff_views`).
+
+Changed at this commit, checked up to global routing but not yet routed
+and signed off:
+
+- The tile's chains are stitched again in clock order after the tree, and
+  its repairs keep 10 ps of setup and hold and 10% of slew: 2,381 hold
+  buffers after the tree against 3,500 (run `tile_closure`).
+- The top's segments and `axi_clk` are balanced at FF and its chains
+  stitched again in clock order: 1,905 hold buffers after the tree against
+  7,234, and 16,924 cells after global routing against 22,306 (run
+  `top_hold`).
+- The tile's views carry input checks measured with the derates and state
+  their slew range as `max_transition` on every input pin, 30 ps at SS and
+  20 ps at FF (run `tile_views_flat`). The top built before them has 805
+  tile pins over that limit.
+- The top is re-timed on the tile's final views before a single detailed
+  route, reads parasitics before its SDC in every stage, and gets a
+  threshold-voltage ECO that routes nothing again (run `top_retime`).
 
 Open, each with its figure:
 
+- The tile's detailed route: iteration 0 leaves 11,830 to 13,709 markers
+  and the route took 3 hours 20 minutes at 11 threads (runs `tile_route`,
+  `tile_closure`). The largest concentration found is the M2 to M5 via
+  stacks of the tile's grid (22% of the markers beside the M5 VDD straps);
+  no grid change has been tried.
+- The top's single detailed route left 24 markers on M3 beside supply via
+  stacks after seven iterations (run `top_retime`), so the route-fix stage
+  stays in the flow and may cost a second route.
+- `make signoff` has not been run whole from a clean checkout; by its
+  stages it needs more than the six hours it must take.
 - Flat timing (run `flat_timing_eco`) fails on one path in mode func at
   SS: -22.8 ps from `scan_in[15]` into the scan input of tile 0's first
-  flop of chain 15. Sign-off passes it by 15.2 ps against the tile's view,
-  whose setup on `scan_in` is a scalar written under the tile's own input
-  drive, while the top drives the pin through 600 um of BUFx3 stages with
-  130 ps slews. The path carries data only in mode shift (5.4 ns of slack
-  flat at SS); no exception is written for it.
+  flop of chain 15, where the top delivers 183 ps of slew to the pin. The
+  bounded views and the re-timing stage bring that pin to 21.5 ps and the
+  path to +97.0 ps on estimates (run `top_retime`); not yet routed.
 - Counted from the mean clock arrival rather than from the reference
   register's derated arrival, `scan_out` of tile 7's chain 2 misses setup by
   22.2 ps at SS in mode func, where nothing reads it (16.2 ps in sign-off;
   run `top_clock_insertion`).
-- The top carries about 7,360 hold buffers, mostly on scan links.
-- The tile's worst slew passes by 1.6 ps at FF (0.3184 ns, run
-  `signoff_tile_vt`) and the top's by 2.9 ps at SS (0.3171 ns, run
-  `signoff_top_fix`); a tile routed again would want the sorter's widest
-  buffer split before routing.
-- The top's ECO reads the SDC before the SPEF, so its port budgets count
-  from a reference register picked without wire parasitics, 18 ps later
-  than sign-off's (run `top_eco`); paths between registers and macros are
-  not affected. The top was placed and routed on the tile's global-route
-  views, and the ECO alone reads the final ones.
+- Hold on the tile's outputs reads 10 to 24 ps better on its views than
+  flat, since a view's clock-to-output arc is one late table (run
+  `tile_views_flat`); flat timing holds the margin.
+- About 1,400 of the top's hold buffers stay on the calorimeter and track
+  inputs into the tiles, which the 5% clock derates on the insertion cost
+  about 30 ps of hold at FF (runs `top_hold`, `top_clock_insertion`).
+- The tile's `scan_en` leaf buffers reached 312.8 ps of slew on the
+  global-route estimate, over the 5% margin (304 ps) that the repairs now
+  keep elsewhere (run `tile_closure`).
 - At the top, sign-off's DRC deck ran on 227 of the die's 1,134 windows
   (run `signoff_top_fix`); the other windows were not checked.
-- `make signoff` has not been run whole from a clean checkout; its steps
-  were run one by one (records `tile_route` to `signoff_top_fix`). The tile's
-  detailed route alone took 3 hours 20 minutes at 11 threads.
+- The committed tile views under `views/` and their `[[rebuilt]]` entries
+  wait for the whole run.
+
+## Release 1.0
+
+Not made. Release 1.0 waits for one whole `make signoff` run of the flow at
+one commit, from an empty `build/`, with SIGNOFF PASS at both levels and
+every project check passing, and for `signoff run --release` at both
+levels on it.
 
 ## Using the repository
 
@@ -132,13 +161,14 @@ command, which is the project's sign-off. Nothing else is installed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test, about 30 minutes: `signoff run --only lock,design,bench,mutants,coverage` on `grs_top` and `--only lock,design,bench` on `grs_tile`, the tile flow through global placement with its checks and their failing cases, `signoff run --early` on both levels, the four-state check and the scan shift on the tile stitched at global placement, each with its failing case |
-| `make signoff` | both levels from the RTL to GDS, `signoff run` on each, then every project check on the final layouts; about 9 to 10 hours on 15 cores by the sum of its stages' runs (it has not been run whole), a third of it in the tile's detailed routing |
+| `make test` | the CI test, about 24 minutes on a loaded machine: `signoff run --only lock,design,bench,mutants,coverage` on `grs_top` and `--only lock,design,bench` on `grs_tile`, the tile flow through global placement with its checks and their failing cases, `signoff run --early` on both levels, the four-state check and the scan shift on the tile stitched at global placement, each with its failing case |
+| `make signoff` | both levels from the RTL to GDS, `signoff run` on each, then every project check and the hand-off views on the final layouts, with independent steps side by side (`scripts/signoff_run.sh`, which logs each step's wall time in `build/signoff_run/`); it has not been run whole |
 | `make bench` | the top-level testbench alone, in Verilator (`tb/run_bench.sh`) |
 | `make units` | the unit benches of the tile and top units |
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-views` | the tile's stages, in `build/grs_tile/` (`tile-route` includes the slew ECO and fill); `tile-grt-views` writes timing views from global routing, so that the top can start before the tile is routed |
-| `make top-place top-cts top-grt top-route top-eco top-route-fix top-final` | the top's stages, in `build/grs_top/`, on the tile's final views (`TOP_TILE_DIR=build/grs_tile/grt_views` for the views from global routing, with `TOP_ECO_TILE_DIR=build/grs_tile` for the ECO) |
-| `make xcheck`, `check-vt-tile`, `check-vt-top`, `check-utilization`, `check-channels`, `check-clock-insertion`, `scan-sim-tile`, `scan-sim-top`, `ir-tiles`, `flat-timing` | the project's own checks of what `signoff` does not measure (see the integration notes, Project checks); `own-checks-bad`, `scan-sim-bad`, `scan-sim-top-bad`, `ir-tiles-bad`, `check-clock-insertion-bad` and `flat-timing-bad` show each of them failing on a damaged input |
+| `make top-place top-cts top-grt top-retime top-route top-route-fix top-eco top-final` | the top's stages, in `build/grs_top/`: placement, trees and global routing on the tile's views from global routing (`TOP_TILE_DIR`, by default `build/grs_tile/grt_views`), then re-timing, the detailed route, the route fix, the threshold-voltage ECO and the final stage on the tile's final views (`TOP_ECO_TILE_DIR`, by default `build/grs_tile`) |
+| `make handoff`, `views` | every hand-off view of both levels into `build/handoff/`, and the tile's LEF and Liberty with their head lines into `views/` |
+| `make xcheck`, `check-vt-tile`, `check-vt-top`, `check-utilization`, `check-channels`, `check-clock-insertion`, `scan-sim-tile`, `scan-sim-top`, `ir-tiles`, `flat-timing` | the project's own checks of what `signoff` does not measure (see the implementation notes, Project checks); `own-checks-bad`, `scan-sim-bad`, `scan-sim-top-bad`, `ir-tiles-bad`, `check-clock-insertion-bad` and `flat-timing-bad` show each of them failing on a damaged input |
 
 `build/` holds every generated file and is not committed. Each flow stage
 saves a database and is redone when the content of its inputs changes.
@@ -151,5 +181,9 @@ saves a database and is redone when the content of its inputs changes.
   requests meet.
 - `doc/design_review.rst`: the review findings and the test or run that
   covers each.
-- `doc/implementation.rst`: port budgets, outline, pin plan and grid.
+- `doc/integration.rst`: the integration notes for placing `grs_top` on a
+  chip: outline, pins, supply, clocks, resets, scan, port budgets, the tile
+  views' slew range, the views and the IR report.
+- `doc/implementation.rst`: the implementation notes of both levels, with
+  the project checks.
 - `runs/`: the table of runs and a record of each run that decided something.
