@@ -358,3 +358,13 @@ not give. Each record is in this folder under the name in the first column.
      - 24 after iteration 6
      - 20,109 buffers
      - ``scan_in[15]`` +97.0 ps on estimates; 24 M3 markers beside supply via stacks remain
+   * - ``flow_grt_check``
+     - f20c2d2
+     - both levels to global route by make in a clean clone, at the pinned thread counts
+     - tile +20.3, top +44.5 (estimates)
+     - 0.0
+     - tile +9.2, top +11.6 (estimates)
+     - 0
+     - -
+     - tile 44,032 cells, top 21,413 cells
+     - tile 2,381 and top 5,519 hold buffers after the trees; tile in 1,277 s, top 2,904 s from the start

@@ -93,15 +93,18 @@ Closed at this commit:
   IR report of every tile instance (run `handoff_views`).
 
 Changed at this commit, checked up to global routing but not yet routed
-and signed off:
+and signed off (`make tile-grt tile-grt-views top-grt` in a clean clone of
+f20c2d2 ran through by make alone, run `flow_grt_check`):
 
 - The tile's chains are stitched again in clock order after the tree, and
   its repairs keep 10 ps of setup and hold and 10% of slew: 2,381 hold
   buffers after the tree against 3,500 (run `tile_closure`).
 - The top's segments and `axi_clk` are balanced at FF and its chains
   stitched again in clock order: 1,905 hold buffers after the tree against
-  7,234, and 16,924 cells after global routing against 22,306 (run
-  `top_hold`).
+  7,234, and 16,924 cells after global routing against 22,306, on the
+  earlier tile's views (run `top_hold`). On the new tile's views the tree
+  stage inserts 5,519 (3,629 of them before the top's own cells, 1,841
+  before tile inputs, run `flow_grt_check`); the cause is not traced.
 - The tile's views carry input checks measured with the derates and state
   their slew range as `max_transition` on every input pin, 30 ps at SS and
   20 ps at FF (run `tile_views_flat`). The top built before them has 805
@@ -161,7 +164,7 @@ command, which is the project's sign-off. Nothing else is installed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test, about 24 minutes on a loaded machine: `signoff run --only lock,design,bench,mutants,coverage` on `grs_top` and `--only lock,design,bench` on `grs_tile`, the tile flow through global placement with its checks and their failing cases, `signoff run --early` on both levels, the four-state check and the scan shift on the tile stitched at global placement, each with its failing case |
+| `make test` | the CI test, about 20 minutes (1,161 s on a clean clone of f20c2d2): `signoff run --only lock,design,bench,mutants,coverage` on `grs_top` and `--only lock,design,bench` on `grs_tile`, the tile flow through global placement with its checks and their failing cases, `signoff run --early` on both levels, the four-state check and the scan shift on the tile stitched at global placement, each with its failing case |
 | `make signoff` | both levels from the RTL to GDS, `signoff run` on each, then every project check and the hand-off views on the final layouts, with independent steps side by side (`scripts/signoff_run.sh`, which logs each step's wall time in `build/signoff_run/`); it has not been run whole |
 | `make bench` | the top-level testbench alone, in Verilator (`tb/run_bench.sh`) |
 | `make units` | the unit benches of the tile and top units |
