@@ -164,7 +164,7 @@ command, which is the project's sign-off. Nothing else is installed.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test, about 20 minutes (1,161 s on a clean clone of f20c2d2): `signoff run --only lock,design,bench,mutants,coverage` on `grs_top` and `--only lock,design,bench` on `grs_tile`, the tile flow through global placement with its checks and their failing cases, `signoff run --early` on both levels, the four-state check and the scan shift on the tile stitched at global placement, each with its failing case |
+| `make test` | the CI test, about 15 minutes (877 s on a clean clone of 002d958 with an empty HOME, 1,161 s beside another run): `signoff run --only lock,design,bench,mutants,coverage` on `grs_top` and `--only lock,design,bench` on `grs_tile`, the tile flow through global placement with its checks and their failing cases, `signoff run --early` on both levels, the four-state check and the scan shift on the tile stitched at global placement, each with its failing case |
 | `make signoff` | both levels from the RTL to GDS, `signoff run` on each, then every project check and the hand-off views on the final layouts, with independent steps side by side (`scripts/signoff_run.sh`, which logs each step's wall time in `build/signoff_run/`); it has not been run whole |
 | `make bench` | the top-level testbench alone, in Verilator (`tb/run_bench.sh`) |
 | `make units` | the unit benches of the tile and top units |
