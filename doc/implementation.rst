@@ -422,7 +422,11 @@ detail. Once the tile's final views exist, a re-timing stage
 (``TOP_ECO_TILE_DIR``) with global-route parasitics and repairs slew with
 25% and capacitance with 20% margins, setup with 50 ps and hold with 20 ps,
 hold from ``scan_en`` as above, and every tile pin on a tie net gets a tie
-cell of its own. The margins cover what extraction takes from the
+cell of its own. Once the hold buffers and tie cells are legalized and
+their nets routed globally, slew and capacitance are repaired once more
+with the same margins on the final estimates: in run ``signoff_fdfbaa3``
+four placement buffers left by the first repair reached 325 to 329 ps at
+SS after routing, over the 320 ps limit. The margins cover what extraction takes from the
 global-route estimates: on the routed top of run ``top_route_edge`` the same
 netlist read +19.0 ps of setup and +9.8 ps of hold on the estimates and
 -19.6 ps and -7.1 ps extracted, with up to 25 ps of hold lost on one
@@ -445,7 +449,23 @@ routed again. Loads go to RVT and drivers to SLVT for pins within 5% of
 their slew limit, cells on setup paths under 1% of the period go to LVT
 and then SLVT, and cells on hold paths under 3 ps at FF go to RVT, each
 swap kept only where its goal improves and the other check keeps its
-margin. The rows are then filled.
+margin.
+
+A hold ECO (``flow/top/hold_eco.tcl``, ``5_5_hold.odb``) follows on the
+same extraction. In run ``signoff_fdfbaa3`` the routed clocks shifted by
+about 42 ps between ``axi_clk``'s registers and ``clk``'s registers in the
+configuration fan-out, against the re-timing stage's estimates, and hold
+at FF missed by 24.5 ps; flat timing missed hold by up to 18.9 ps on paths
+from the tiles' outputs, where the tile's fast view reads each output's
+hold 10 to 24 ps later than the flat netlist (run ``flat_timing_table``).
+The stage repairs hold at FF to a margin of 10 ps (sign-off's 3 ps plus
+the 5 to 7 ps by which the fast view reads the hold of the tile's inputs
+later than flat timing), with the tiles' delays to their outputs taken
+early by 0.85 in place of the constraints' 0.95 in that session only, and
+keeps 1% of the period for setup at SS. Every cell that was there before
+is locked during legalization, so that only the delay cells move; the
+nets on them lose their wires and are routed again, globally and in
+detail. The rows are then filled.
 
 Every stage that times reads or estimates the parasitics before the SDC,
 and again after it, as sign-off reads SPEF, SDC and SPEF, so that

@@ -8,6 +8,7 @@ TOP_RETIME_THREADS := 4
 TOP_ROUTE_THREADS := 12
 TOP_EXTRACT_THREADS := 12
 TOP_ECO_THREADS := 4
+TOP_HOLD_ECO_THREADS := 12
 TOP_FINAL_THREADS := 4
 
 # Last detailed-route iteration, so that a route that stalls ends within
@@ -27,7 +28,7 @@ export TOP_DROUTE_END_ITER TOP_SLOW_LIBS TOP_FAST_LIBS TOP_LAYER_ADJUSTMENT
 top_back_openroad = env TOP_BACK_THREADS=$(1) openroad -no_init -no_splash -exit -threads $(1)
 TOP_BACK_COMMON := flow/common/asap7.tcl flow/tile/corners.tcl flow/top/corners.tcl scripts/vt_share.tcl
 
-.PHONY: top-cts top-grt top-retime top-route top-route-fix top-eco top-final
+.PHONY: top-cts top-grt top-retime top-route top-route-fix top-eco top-hold-eco top-final
 
 # Clock trees, repair at SS and FF, detailed placement
 top-cts: $(TOP_DIR)/4_cts.odb
@@ -115,16 +116,35 @@ $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_4_eco.stamp $(TOP_DIR)/5_4_extract.spef
 	$(call top_run,$(TOP_ECO_VIEWS) $(call top_back_openroad,$(TOP_ECO_THREADS)) flow/top/eco.tcl,5_4_eco)
 	@grep -E "^eco" $(TOP_DIR)/logs/5_4_eco.log | tail -8
 
+# Hold ECO on the extraction: delay cells where hold at FF is short,
+# legalized around the locked placement, an incremental route, and fill.
+# The margin is sign-off's 3 ps plus the 5 to 7 ps by which the tile's fast
+# view reads the hold of its inputs later than flat timing does; the tile's
+# outputs are derated as flow/top/hold_eco.tcl says.
+TOP_HOLD_ECO_MARGIN := 10
+TOP_HOLD_ECO_TILE_DERATE := 0.85
+export TOP_HOLD_ECO_MARGIN TOP_HOLD_ECO_TILE_DERATE
+
+top-hold-eco: $(TOP_DIR)/5_5_hold.odb
+
+$(TOP_DIR)/5_5_hold.stamp: $(TOP_DIR)/5_4_eco.stamp FORCE
+	@$(STAMP) $@ $< flow/top/hold_eco.tcl "MARGIN=$(TOP_HOLD_ECO_MARGIN) $(TOP_HOLD_ECO_TILE_DERATE)" \
+		"END_ITER=$(TOP_DROUTE_END_ITER)" "LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)"
+
+$(TOP_DIR)/5_5_hold.odb: $(TOP_DIR)/5_5_hold.stamp $(TOP_DIR)/5_4_eco.odb
+	$(call top_run,$(TOP_ECO_VIEWS) $(call top_back_openroad,$(TOP_HOLD_ECO_THREADS)) flow/top/hold_eco.tcl,5_5_hold)
+	@grep -E "^hold_eco" $(TOP_DIR)/logs/5_5_hold.log | tail -16
+
 # Final database, netlist, parasitics and GDS, with the tile's GDS merged
 # into each tile instance
 top-final: $(TOP_DIR)/6_final.gds
 
 TOP_GDS_FILES := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_TILE_GDS)
 
-$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_4_eco.stamp FORCE
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_5_hold.stamp FORCE
 	@$(STAMP) $@ $< flow/top/final.tcl
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp $(TOP_DIR)/5_4_eco.odb
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp $(TOP_DIR)/5_5_hold.odb
 	$(call top_run,$(call top_back_openroad,$(TOP_FINAL_THREADS)) flow/top/final.tcl,6_final)
 
 $(TOP_DIR)/6_final_gds.stamp: $(TOP_DIR)/6_final.stamp FORCE

@@ -70,8 +70,9 @@ wait $top_grt
 step top-layout tile-layout top-grt -- top-final
 wait $signoff_tile
 
-# Top's sign-off beside flat timing and the project checks
-step signoff-top top-layout signoff-tile -- signoff-top &
+# Flat timing and the project checks, then the top's sign-off alone: in
+# signoff_fdfbaa3 the top's sign-off at 12 jobs beside them (four sta runs
+# of flat timing at about 5.5 GB each) was killed for want of memory.
 step flat-timing top-layout -- flat-timing &
 step own-checks top-layout -- check-vt-tile check-vt-top check-utilization check-channels check-clock-insertion \
   check-clock-insertion-bad xcheck &
@@ -79,6 +80,7 @@ step scan-sim top-layout -- scan-sim-tile scan-sim-top scan-sim-top-bad &
 step ir-tiles top-layout -- ir-tiles &
 step handoff top-layout -- handoff &
 wait
+step signoff-top top-layout signoff-tile -- signoff-top
 
 # Summary
 echo "signoff_run: finished after $(( $(date +%s) - start_all )) s" | tee -a "$summary"

@@ -214,9 +214,7 @@ dict for {pin figures} $pins_after {
 }
 check_vt_share eco
 
-# Fill the rows with fillers of every Vt, and save
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Save; the hold ECO that follows places the delay cells and the fill
 check_placement -verbose
 global_connect
 report_design_area

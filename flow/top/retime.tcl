@@ -139,6 +139,20 @@ global_route -end_incremental -congestion_report_file $reports/congestion_retime
 check_placement -verbose
 estimate_parasitics -global_routing
 
+# Repair slew once more on the final global routes. The repair above ran
+# before the hold buffers, the tie cells and legalization; in signoff_fdfbaa3
+# four placement buffers left by it (place17621 and _4561_ among them)
+# reached 325 to 329 ps at SS after routing, over the 320 ps limit.
+report_slew retime_legal
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 25 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_retime_slew.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
 # Report and save
 report_tile_slack retime
 report_slew retime
