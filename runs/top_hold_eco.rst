@@ -137,6 +137,5 @@ levels (``build/flat_timing/summary.txt``), worst slack in ps:
 
 Against ``signoff_fdfbaa3`` (hold at FF in func: tile_to_top -18.9 ps,
 top -23.8 ps, top_to_tile -0.4 ps), every group now meets. The log
-names no path, so which path sets the +15.0 ps of setup at SS into the
-tiles (the group of the ``scan_in[15]`` path that failed in
-``flat_timing_eco``) was not read.
+names no path; the path that sets the +15.0 ps of setup at SS into the
+tiles was not read.
