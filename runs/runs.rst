@@ -388,3 +388,33 @@ not give. Each record is in this folder under the name in the first column.
      - tile 0 router violations, deck clean
      - tile 44,420 cells, 58.9% of the core
      - tile SIGNOFF PASS (26 checks, drop 0.45%); top broken by a reconnection (equiv), run stopped at 4 h 55 min
+   * - ``signoff_fdfbaa3``
+     - fdfbaa3
+     - whole ``make signoff`` from a clean clone in 1 h 46 min; tile signed off; the top's sign-off failed as in ``signoff_f007a33`` and was killed for want of memory; flat timing failed hold at FF
+     - tile setup met (sign-off); flat setup met at SS
+     - 0.0
+     - top -24.5 (sign-off, FF); flat -23.8
+     - -
+     - -
+     - -
+     - cause of the top's broken read mux found (chain exit pin on a shared buffer), fixed in ff69a78
+   * - ``top_hold_eco``
+     - cb67950 (working checkout; top re-timed on the committed tile views)
+     - both levels to GDS; the top's slew repair after re-timing and its hold ECO with an incremental route; 28 of sign-off's checks at the top before the session stopped it in ``drc``
+     - top +5.0 (sign-off)
+     - 0.0
+     - top +9.4 (sign-off, FF); flat +3.2
+     - 0
+     - 0 router violations after the ECO's route
+     - top +170 cells in the hold ECO
+     - equiv, gatesim, electrical, slack and flat timing pass; mutants, drc, levels, goals, faults and record not reached
+   * - ``signoff_cb67950``
+     - cb67950
+     - whole ``make signoff`` from a clean clone, stopped with the session in the top's layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - see its record: the steps it reached and their times

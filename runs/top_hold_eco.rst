@@ -139,3 +139,46 @@ Against ``signoff_fdfbaa3`` (hold at FF in func: tile_to_top -18.9 ps,
 top -23.8 ps, top_to_tile -0.4 ps), every group now meets. The log
 names no path; the path that sets the +15.0 ps of setup at SS into the
 tiles was not read.
+
+Whole sign-off on this database, not finished
+---------------------------------------------
+
+``signoff run signoff/grs_top.toml -j 4 --out build/signoff_dev_full``
+on the same final top, at low priority beside the whole run
+``signoff_cb67950``. It was stopped with the session, in the deck's DRC
+windows, before ``mutants``, ``drc``, ``levels``, ``goals``, ``faults``
+and ``record`` had reported. The checks that reported:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  structure    7 of 7 items passed, 54 s
+   PASS  design       14 of 14 items passed, 65 s
+   PASS  equiv        6 of 6 items passed, 67 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    4 of 4 items passed, 119 s
+   PASS  placement    4 of 4 items passed, 224 s
+   PASS  grid         7 of 7 items passed, 610 s
+   PASS  macros       7 of 7 items passed, 762 s
+   PASS  parasitics   3 of 3 items passed, 843 s
+   PASS  electrical   13 of 13 items passed, 847 s
+   PASS  slack        30 of 30 items passed, 847 s
+   PASS  corners      11 of 11 items passed, 851 s
+   PASS  power        5 of 5 items passed, 951 s
+   PASS  lvs          7 of 7 items passed, 1239 s
+   PASS  coverage     3 of 3 items passed, 1258 s
+   PASS  bench        17 of 17 items passed, 1419 s
+   PASS  ir           2 of 2 items passed, 1829 s
+   PASS  routing      6 of 6 items passed, 1881 s
+   PASS  exceptions   3 of 3 items passed, 2537 s
+   PASS  clocks       13 of 13 items passed, 2537 s
+   PASS  constrained  19 of 19 items passed, 2539 s
+   PASS  gatesim      24 of 24 items passed, 2549 s
+   PASS  sdc          22 of 22 items passed, 2555 s
+   PASS  rtl          6 of 6 items passed, 2721 s
+
+This is not a sign-off: the run did not end, and the top's re-timing and
+ECOs read the committed tile views rather than this run's.

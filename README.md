@@ -44,9 +44,14 @@ earlier flow's databases: the top routed from commit 9346723 (run
 The whole run `signoff_fdfbaa3` (commit fdfbaa3, 1 h 46 min) signed off
 the tile again and repeated the top's four failures of `signoff_f007a33`
 (equivalence and gate-level simulation, hold at FF -24.5 ps, slew 329 ps
-against 320, sign-off killed for memory); commit ff69a78 fixes the first
-of them in the top's tree stage, shown on that stage alone. Neither run is
-the whole run that signs off both levels.
+against 320, sign-off killed for memory). Commits ff69a78 and cb67950
+fix all four; on a route of the flow of cb67950 (run `top_hold_eco`,
+whose re-timing and ECOs read the committed tile views) 28 of the top's
+sign-off checks passed, among them `equiv`, `gatesim`, `electrical` and
+`slack`, and flat timing passed, before the session stopped that run in
+`drc`. The whole run of cb67950 (`signoff_cb67950`) was stopped with
+the session in the top's layout. No run yet is the whole run that signs
+off both levels.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -120,40 +125,47 @@ where the top's sign-off failed:
 - The top is re-timed on the tile's final views before a single detailed
   route, reads parasitics before its SDC in every stage, and gets a
   threshold-voltage ECO that routes nothing again (run `top_retime`).
+- The top's tree stage takes a chain's exit pin only where every net on
+  to the port carries the chain alone (commit ff69a78): moving a shared
+  placement buffer had rewired a read mux of `u_cfg_fanout`, which made
+  `equiv` and `gatesim` fail in `signoff_f007a33` and `signoff_fdfbaa3`.
+  On a route of the new flow both pass (run `top_hold_eco`).
+- The top's re-timing repairs slew again after its legalization, and a
+  hold ECO on the extraction adds delay cells to 10 ps of hold at FF, with
+  the tiles' outputs derated for the views' optimism, and a buffer halfway
+  along each wire within 5% of its slew limit, then routes those nets
+  again (commit cb67950). In run `top_hold_eco` hold at FF went from
+  -10.0 to +10.2 ps on the extraction with 170 cells, no pin was over its
+  slew limit, sign-off's `equiv`, `electrical`, `slack` and `gatesim`
+  passed (setup +5.0 ps, hold +9.4 ps) and flat timing passed in both
+  modes (hold at FF +3.2 ps at worst).
+- `make signoff` runs the top's sign-off alone after flat timing and the
+  checks, since beside them it was killed for want of memory.
 
 Open, each with its figure:
 
-- The top's final netlist of `signoff_f007a33` is not equal to its
-  synthesis: `equiv` finds `u_cfg_fanout.west_return_band_rdata[2]_reg`
-  different and `gatesim` fails four tests (a read of 0x8c6c returns
-  0x00000004). Traced to a return-band read mux whose input comes from
-  `u_cfg_fanout.west_band_wdata[25]_reg` through placement buffers; the
-  suspected cause, the top's re-stitching of its scan links after the
-  tree, is not confirmed.
-- In the same run, hold at FF misses by 24.5 ps on 66 paths from
-  `axi_clk` into `clk` registers after extraction (+20.0 ps on the
-  re-timing's estimate: the two trees moved 42 ps apart), four placement
-  buffers reach 324 to 329 ps of slew against 320 ps, and the sign-off was
-  killed for want of memory beside the four flat-timing runs. Flat timing,
-  scan simulation and `ir-tiles` were still running when the run stopped.
-- Runtime: the run reached the top's final database after 4 h 44 min;
-  with the top's sign-off it would take about 5 h 50 min, inside the six
-  hours but over the five aimed at. The tile's detailed route took 3 h
-  2 min at 12 threads (57 minutes in its second iteration alone, and two
-  late iterations of 24 and 14 minutes mostly on one thread).
-- After the top's re-timing, 10 tile inputs of the seam links read 30.4 to
-  34.3 ps of slew at SS on global-route wires, over the views' 30 ps
-  limit: the re-timing repairs slew before its hold repair and
-  incremental route, not after.
+- No whole `make signoff` run has yet passed at both levels. The whole
+  run `signoff_cb67950` (clean clone of cb67950, started 20:18 UTC)
+  reached the top's layout and the tile's sign-off and was stopped with
+  the session (record `signoff_cb67950`). On run `top_hold_eco` the top's
+  `mutants`, `drc`, `levels`, `goals`, `faults` and `record` did not
+  report before that session stopped.
+- Runtime: the whole run `signoff_fdfbaa3` took 1 h 46 min to the end of
+  its steps, against 5 h 2 min to the same point in `signoff_f007a33` on
+  an earlier machine with the same flow files (the tile's layout 3,276 s
+  against 11,358 s); the cause was not examined. The top's hold ECO adds a
+  detailed route of 25 minutes at 12 threads, most of it the router's
+  first two passes over the whole die (run `top_hold_eco`).
+- After the top's re-timing, 11 tile inputs of the seam links read up to
+  5.4 ps over the views' 30 ps slew limit at SS on global-route wires
+  (run `top_hold_eco`); after the route none was over.
 - The top's hold buffers: 5,068 after the tree in that run, 89% of them
   on paths from the chip's inputs into tile pins, where the port budgets
   launch at the early-derated mean register arrival and the tile's views
   hold for 78 to 86 ps at FF (record `signoff_f007a33`).
-- Flat timing (run `flat_timing_eco`, on the earlier databases) fails on
-  one path in mode func at SS: -22.8 ps from `scan_in[15]` into the scan
-  input of tile 0's first flop of chain 15. The bounded views and the
-  re-timing stage bring that path to +97.0 ps on estimates (run
-  `top_retime`); not yet run flat on the new layouts.
+- Flat timing on the earlier databases (run `flat_timing_eco`) failed on
+  one path in mode func at SS, -22.8 ps from `scan_in[15]` into tile 0; on
+  the layouts of run `top_hold_eco` every group meets in both modes.
 - Counted from the mean clock arrival rather than from the reference
   register's derated arrival, `scan_out` of tile 7's chain 2 misses setup by
   22.2 ps at SS in mode func, where nothing reads it (16.2 ps in sign-off;
@@ -184,11 +196,11 @@ command, which is the project's sign-off. Nothing else is installed.
 | Command | What it does |
 |---|---|
 | `make test` | the CI test, about 15 minutes (877 s on a clean clone of 002d958 with an empty HOME, 1,161 s beside another run): `signoff run --only lock,design,bench,mutants,coverage` on `grs_top` and `--only lock,design,bench` on `grs_tile`, the tile flow through global placement with its checks and their failing cases, `signoff run --early` on both levels, the four-state check and the scan shift on the tile stitched at global placement, each with its failing case |
-| `make signoff` | both levels from the RTL to GDS, `signoff run --record` on each, then every project check and the hand-off views on the final layouts, with independent steps side by side (`scripts/signoff_run.sh`, which logs each step's wall time in `build/signoff_run/`); its one whole run so far, `signoff_f007a33`, signed off the tile and failed at the top; `SIGNOFF_RECORD=` holds a run to the committed figures instead of writing them |
+| `make signoff` | both levels from the RTL to GDS, `signoff run --record` on each, then every project check and the hand-off views on the final layouts, with independent steps side by side (`scripts/signoff_run.sh`, which logs each step's wall time in `build/signoff_run/`); its whole runs so far (`signoff_f007a33`, `signoff_fdfbaa3`) signed off the tile and failed at the top, and `signoff_cb67950` was stopped before its end; `SIGNOFF_RECORD=` holds a run to the committed figures instead of writing them |
 | `make bench` | the top-level testbench alone, in Verilator (`tb/run_bench.sh`) |
 | `make units` | the unit benches of the tile and top units |
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-views` | the tile's stages, in `build/grs_tile/` (`tile-route` includes the slew ECO and fill); `tile-grt-views` writes timing views from global routing, so that the top can start before the tile is routed |
-| `make top-place top-cts top-grt top-retime top-route top-route-fix top-eco top-final` | the top's stages, in `build/grs_top/`: placement, trees and global routing on the tile's views from global routing (`TOP_TILE_DIR`, by default `build/grs_tile/grt_views`), then re-timing, the detailed route, the route fix, the threshold-voltage ECO and the final stage on the tile's final views (`TOP_ECO_TILE_DIR`, by default `build/grs_tile`) |
+| `make top-place top-cts top-grt top-retime top-route top-route-fix top-eco top-hold-eco top-final` | the top's stages, in `build/grs_top/`: placement, trees and global routing on the tile's views from global routing (`TOP_TILE_DIR`, by default `build/grs_tile/grt_views`), then re-timing, the detailed route, the route fix, the threshold-voltage ECO, the hold ECO with its incremental route, and the final stage on the tile's final views (`TOP_ECO_TILE_DIR`, by default `build/grs_tile`) |
 | `make handoff`, `views` | every hand-off view of both levels into `build/handoff/`, and the tile's LEF and Liberty with their head lines into `views/` |
 | `make xcheck`, `check-vt-tile`, `check-vt-top`, `check-utilization`, `check-channels`, `check-clock-insertion`, `scan-sim-tile`, `scan-sim-top`, `ir-tiles`, `flat-timing` | the project's own checks of what `signoff` does not measure (see the implementation notes, Project checks); `own-checks-bad`, `scan-sim-bad`, `scan-sim-top-bad`, `ir-tiles-bad`, `check-clock-insertion-bad` and `flat-timing-bad` show each of them failing on a damaged input |
 
