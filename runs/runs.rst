@@ -418,3 +418,13 @@ not give. Each record is in this folder under the name in the first column.
      - -
      - -
      - see its record: the steps it reached and their times
+   * - ``signoff_2a89544``
+     - 2a89544
+     - whole ``make signoff`` from a clean clone, 5 h 6 min, every step
+     - tile +32.0, top +5.0, flat +15.0
+     - 0.0
+     - tile +6.1, top +9.4, flat +3.2
+     - 0
+     - tile 0; top 0 router violations, 356 deck markers of M5.AUX.3
+     - tile 44,420 cells, top 23,282
+     - tile SIGNOFF PASS (and ``--release`` PASS); top SIGNOFF FAIL on ``drc`` alone; every project check passes; top grid stacks changed after it
