@@ -168,4 +168,6 @@ Second review
        every path with the derates. Run ``flat_timing_eco``: the derates on
        the tile's own tree, where flat timing fails ``scan_in[15]`` into
        tile 0 by 22.8 ps at SS in mode func and holds 7 to 10 ps below the
-       view at the tile's edge.
+       view at the tile's edge. Run ``signoff_2a89544``: the latest tile
+       register at 544.4 ps at SS against 600 ps, and flat timing meets
+       every group in both modes.

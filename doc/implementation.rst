@@ -403,7 +403,12 @@ The rows stop 1.08 um inside the die at the north and south edges. The
 grid's M2 to M7 via stacks stand on every rail under the M7 straps, and on
 a rail next to the edge they left a port above them no room to turn
 aside: 1,374 of the first route's 1,400 violations lay in the two edge
-rows (run ``top_route``).
+rows (run ``top_route``). Each stack has one column of cuts, with its M3,
+M4 and M5 pads on the routing tracks. Its M6 pad is left off the M6
+tracks: with both the M4 and the M6 pad on their tracks, the V4 and V5
+cuts of a stack lay apart where the two tracks did, pdngen joined them
+with a 24 nm M5 piece beside the 46 nm pad, and the kit's deck marked
+each such jog under M5.AUX.3 (356 markers in run ``signoff_2a89544``).
 
 Repair at the tree and at global routing keeps a setup margin of 25 ps and
 a hold margin of 12 ps, and global routing's repair keeps 20% slew and

@@ -163,9 +163,11 @@ multiplexers: at 0 they pass ``clk`` and ``axi_clk``, at 1 they pass
 ``scan_clk``. Hold ``test_mode`` at 0 in mode ``func`` and at 1 in mode
 ``shift``; the constraints take it as a constant in each mode.
 
-The insertion delay from the ``clk`` port to the tile registers is about
-525 ps at SS (runs ``top_cts`` and ``top_route_edge``). The timing models
-carry the tree's latency in their arcs, so you time the block's ports
+The insertion delay from the ``clk`` port to the tile registers is at
+most 544.4 ps at SS on the routed block, against the specification's
+600 ps (the tiles' ``clk`` pins at 344.4 to 364.2 ps plus 180.2 ps inside
+the tile; run ``signoff_2a89544``, check ``check-clock-insertion``). The
+timing models carry the tree's latency in their arcs, so you time the block's ports
 against the clocks at the ports.
 
 Resets
@@ -414,22 +416,30 @@ source and the share of pins that carry the traced activity.
 The peak workload is the testbench's ``workload`` test: every link valid
 in every cycle, the seam caps reached in every tile and direction, and
 random data on the track bus. The worst instance is ``u_tile3`` on VDD at
-15.65 mV (2.24%): 12.48 mV from the top and 3.18 mV inside the tile (run
-``own_checks_eco``).
+17.92 mV (2.56%): 12.52 mV from the top and 5.40 mV inside the tile; the
+best is ``u_tile0`` on VSS at 10.26 mV (1.47%) (run ``signoff_2a89544``).
+Power and drops rest on parasitics estimated from placement, so they are
+estimates.
 
 Open items
 ----------
 
-- Flat timing misses one path in mode ``func`` at SS by 22.8 ps, from
-  ``scan_in[15]`` into the scan input of tile 0's first flop of chain 15,
-  which the tile's view passes by 15.2 ps (run ``flat_timing_eco``).
-- The insertion delay to the tile registers, about 525 ps at SS, is over
-  the specification's 300 ps (runs ``top_cts`` and ``top_route_edge``).
-- The worst slew of the top passes by 2.9 ps at SS (run
-  ``signoff_top_fix``), that of the tile by 1.6 ps at FF (run
-  ``signoff_tile_vt``).
+- The block is not signed off: in run ``signoff_2a89544`` the tile got
+  SIGNOFF PASS and the block's sign-off failed only ``drc``, on 356 jogs
+  of its power grid's M5 via pads (rule M5.AUX.3). The grid is changed to
+  remove them; a whole run must show the result, and the views and
+  figures of that run replace these.
+- The tile's worst slew is 15.5 ps under its 320 ps limit at SS (4.8%),
+  short of the 5% margin aimed at by 0.5 ps; the top's setup margin at
+  SS is +5.0 ps, short of the 1% of the period aimed at (9.4 ps)
+  (run ``signoff_2a89544``).
 - The power and the drops of the IR report rest on parasitics estimated
   from placement.
-- The views come from a build made stage by stage. The whole
-  ``make signoff`` run has not yet been made, and its views and figures
-  replace these.
+- Hold on the tile's outputs reads 7 to 24 ps better on the timing
+  models than flat, since a model's clock-to-output arc is one late
+  table; the block keeps that margin itself, and flat timing checks it
+  (run ``signoff_2a89544``).
+- Counted from the mean clock arrival rather than from the reference
+  register's derated arrival, ``scan_out`` of tile 7's chain 2 misses
+  setup by 22.2 ps at SS in mode ``func``, where nothing reads it (run
+  ``top_clock_insertion``).

@@ -563,7 +563,10 @@ because the view's output arcs are too long for hold and its input checks
 carry no derate on the tile's own tree. ``u_tile3/scan_out[9]`` into the
 configuration fan-out holds by 12.3 ps on the view and by 2.6 ps flat (run
 ``flat_timing_eco``). Flat timing also fails ``scan_in[15]`` into tile 0 by
-22.8 ps at SS in mode func (same run), where the view gives 15.2 ps.
+22.8 ps at SS in mode func (same run), where the view gives 15.2 ps. On
+the layouts of the whole run ``signoff_2a89544``, with the top's slew held
+to the range of the tile's views, that group meets by 15.0 ps flat and
+6.2 ps on the views, and every group meets in both modes.
 
 Scan
 ----

@@ -24,8 +24,13 @@ add_pdn_connect -grid top -layers {M1 M2}
 # 34 nm apart against the deck's 45 (70,315 V6.S.1-2-3 markers). One column
 # of cuts a stack, on the routing tracks: seven columns made M3 to M6 pads
 # 0.5 um wide at every rail under each M7 strap, which cut a quarter of the
-# M3 tracks and held the route's last markers (run tile_grid)
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 1 -ongrid {M3 M4 M5 M6}
+# M3 tracks and held the route's last markers (run tile_grid). M4 and M6
+# pads are not both put on their tracks: where an M4 track and an M6 track
+# lie apart at a rail, pdngen joins the V4 and V5 pads with a 24 nm M5
+# piece beside the 46 nm pad, a jog that the deck's M5.AUX.3 (M5 may not
+# bend) marks 356 times at the top (run signoff_2a89544). M4 carries 2.5
+# times the wire of M6 at the top, so its pads stay on the tracks.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 1 -ongrid {M3 M4 M5}
 add_pdn_connect -grid top -layers {M7 M8}
 # Space the M8 to M9 cuts wider than pdngen's default, which breaks the deck's spacing there
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
