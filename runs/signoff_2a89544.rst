@@ -187,7 +187,7 @@ had seven-column stacks; no whole run since f007a33 reached the top's
 ``drc`` (``signoff_f007a33`` and ``signoff_fdfbaa3`` were stopped earlier,
 ``top_hold_eco`` before it), so this is the first deck run on these stacks.
 
-Fix (next commit): the stacks put M3, M4 and M5 on their tracks and not M6.
+Fix (commit 5ed5823): the stacks put M3, M4 and M5 on their tracks and not M6.
 M4 stays on its tracks since it carries 122,509 um of the top's wire
 against 48,419 um on M6. On this run's ``2_2_pins.odb``, the grid stage
 gives, counting the power nets' M3 to M6 pieces by width:
@@ -197,9 +197,26 @@ gives, counting the power nets' M3 to M6 pieces by width:
    stacks as run here:    M5 DRCFILL 46 nm 14,099, 24 nm 408;  M4 24 nm 18,239;  M6 54 nm 18,239
    M6 off its tracks:     M5 DRCFILL 46 nm 16,051, 24 nm 0;    M4 24 nm 18,239;  M6 54 nm 18,239
 
-The same number of stacks remains and no 24 nm M5 piece. Its effect on the
-top's route and on the deck is not yet seen: the next whole run shows
-both. The top's release run (``--release -j 6``, started beside the
+The same number of stacks remains and no 24 nm M5 piece. The top's
+stages from synthesis to global route were run again on the new grid
+(``make top-grt`` in a clone of 2a89544 with the ``flow/top/pdn.tcl`` of 5ed5823, on this run's tile views from
+global routing, build folder of its own, same thread counts):
+
+.. code-block:: text
+
+                          this run                   new grid
+   M6 capacity / usage    524,071 / 13.24%           524,790 / 13.73%
+   total overflow         0                          0
+   global wirelength      379,283 um                 379,207 um
+   placement timing       setup 29.5, hold 20.6 ps   the same
+   cts slow / fast        28.0 / 10.9 ps             the same
+   global_route slow      setup -13.1 ps             setup +1.3 ps
+   repaired slow          setup 38.5, hold 38.6 ps   setup 26.8, hold 38.6 ps
+   repaired fast          hold 12.6 ps               hold 11.9 ps
+   global_route cells     20,952                     20,958
+
+Its effect on the detailed route and on the deck is not yet seen: the
+next whole run shows both. The top's release run (``--release -j 6``, started beside the
 sign-off) was stopped once the sign-off had failed.
 
 Project checks

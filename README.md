@@ -109,7 +109,9 @@ Changed since the run:
   marked each jog under M5.AUX.3 ("M5 may not bend"), 356 markers in the
   top's sign-off of `signoff_2a89544`. On that run's pins database the
   grid stage now gives no 24 nm M5 piece (408 before) and the same number
-  of stacks. The top's route and deck on the new grid are not yet run.
+  of stacks, and the top's global route on it has no overflow and keeps
+  26.8 ps of setup at SS after repair (record `signoff_2a89544`). The
+  top's detailed route and deck on the new grid are not yet run.
 
 Open, each with its figure:
 
