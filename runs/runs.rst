@@ -428,3 +428,13 @@ not give. Each record is in this folder under the name in the first column.
      - tile 0; top 0 router violations, 356 deck markers of M5.AUX.3
      - tile 44,420 cells, top 23,282
      - tile SIGNOFF PASS (and ``--release`` PASS); top SIGNOFF FAIL on ``drc`` alone; every project check passes; top grid stacks changed after it
+   * - ``signoff_0391ddc``
+     - 0391ddc
+     - whole ``make signoff`` from a clean clone, 4 h 48 min, every step
+     - tile +32.0, top +15.9, flat +28.4
+     - 0.0
+     - tile +6.1, top -0.3 (2 endpoints), flat +0.3
+     - 0.0003
+     - tile 0; top 0 router violations, 0 deck markers
+     - tile 44,420 cells, top 23,327
+     - tile SIGNOFF PASS (and ``--release`` PASS); top SIGNOFF FAIL on ``slack`` alone (hold at FF, axi_clk into clk, after the hold ECO's route moved axi_clk 10.5 ps earlier); every project check passes

@@ -37,7 +37,14 @@ Figures come from the whole `make signoff` run `signoff_2a89544` (commit
 RTL of the freeze, unless a row names another run. In that run the tile
 got SIGNOFF PASS and every project check passed; the top's sign-off
 failed one check, `drc`, on 356 markers of one rule that the top's power
-grid stacks drew (see Open), and passed its 27 others. Only `signoff`
+grid stacks drew, and passed its 27 others. The later whole run
+`signoff_0391ddc` (commit 0391ddc, 4 h 48 min, record
+`runs/signoff_0391ddc.rst`) has the grid fix: the tile again got SIGNOFF
+PASS with the same figures (and `--release` PASS), every project check
+passed, the top's `drc` passed (0 markers in 227 of 1,134 windows) and
+its setup at SS rose to +15.9 ps, but the top's `slack` failed on hold at
+FF by 0.32 ps on two endpoints from `axi_clk` into `clk` (see Open).
+`runs/signoff.csv` holds `signoff_0391ddc`'s figures. Only `signoff`
 figures are signed off, so the top is not signed off at this commit.
 
 | Target | Specification | Measured | Run |
@@ -111,20 +118,32 @@ Changed since the run:
   grid stage now gives no 24 nm M5 piece (408 before) and the same number
   of stacks, and the top's global route on it has no overflow and keeps
   26.8 ps of setup at SS after repair (record `signoff_2a89544`). The
-  top's detailed route and deck on the new grid are not yet run.
+  top's detailed route and deck on the new grid ran in `signoff_0391ddc`:
+  0 router violations and 0 deck markers.
 
 Open, each with its figure:
 
-- The top is not signed off: in `signoff_2a89544` its `drc` failed on
-  356 markers of M5.AUX.3 in 227 of 1,134 windows. The fix above is
-  shown at the grid stage only; a whole `make signoff` run of this commit
-  must show the top's route and deck.
+- The top is not signed off: in `signoff_0391ddc` its `slack` failed on
+  hold at FF, -0.32 ps at `u_cfg_fanout.return_band_rdata[105]_reg/SI`
+  from `s_axi_rdata[25]_reg` and -0.09 ps at `issue_wdata[16]_reg/D`, both
+  from `axi_clk` into `clk`. The hold ECO saw both at +10.5 and +10.2 ps;
+  its detailed route then routed again two nets of the `axi_clk` chain
+  that it had not touched (about 5 fF lighter each), which clocks every
+  `axi_clk` register 10.5 ps earlier at FF. The ECO does not time its
+  routed result on its own extraction; that second look and pass is the
+  fix, not yet written or run. Every other check of the top passed there,
+  `drc` among them, so the grid fix of 5ed5823 holds.
+- In `signoff_2a89544` the top's `drc` failed on 356 markers of M5.AUX.3
+  in 227 of 1,134 windows; `signoff_0391ddc`, with the grid fix, has none.
 - Release 1.0 is not made (see below).
-- The top's setup margin at SS is +5.0 ps (`scan_in[12]` into
-  `u_tile0`), short of the 1% of the period aimed at (9.4 ps) by 4.4 ps;
+- The top's setup margin at SS was +5.0 ps in `signoff_2a89544`
+  (`scan_in[12]` into `u_tile0`) and +15.9 ps in `signoff_0391ddc`
+  (`scan_in[8]`), against the 9.4 ps aimed at; its hold margin at FF
+  is -0.3 ps there (above);
   the tile's worst slew is 15.5 ps under its 320 ps limit (4.8%), short of
   the 5% aim by 0.5 ps (`signoff_2a89544`).
-- Runtime: 5 h 6 min in `signoff_2a89544`, against the five hours aimed
+- Runtime: 5 h 6 min in `signoff_2a89544` and 4 h 48 min in
+  `signoff_0391ddc` (tile layout 7,349 s), against the five hours aimed
   at. The tile's layout step took 7,466 s there (6,808 s of it the
   detailed route) against 3,276 s in `signoff_fdfbaa3`, with the same flow
   files and the same figures; the cause, the host or its load, was not
