@@ -125,15 +125,37 @@ TOP_HOLD_ECO_MARGIN := 10
 TOP_HOLD_ECO_TILE_DERATE := 0.85
 export TOP_HOLD_ECO_MARGIN TOP_HOLD_ECO_TILE_DERATE
 
-top-hold-eco: $(TOP_DIR)/5_5_hold.odb
+top-hold-eco: $(TOP_DIR)/5_6_hold.odb
 
+# First pass on the routed, Vt-swapped database and its extraction
 $(TOP_DIR)/5_5_hold.stamp: $(TOP_DIR)/5_4_eco.stamp FORCE
 	@$(STAMP) $@ $< flow/top/hold_eco.tcl "MARGIN=$(TOP_HOLD_ECO_MARGIN) $(TOP_HOLD_ECO_TILE_DERATE)" \
 		"END_ITER=$(TOP_DROUTE_END_ITER)" "LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)"
 
 $(TOP_DIR)/5_5_hold.odb: $(TOP_DIR)/5_5_hold.stamp $(TOP_DIR)/5_4_eco.odb
-	$(call top_run,$(TOP_ECO_VIEWS) $(call top_back_openroad,$(TOP_HOLD_ECO_THREADS)) flow/top/hold_eco.tcl,5_5_hold)
+	$(call top_run,$(TOP_ECO_VIEWS) env HOLD_ECO_STAGE=hold_eco HOLD_ECO_ODB=$(TOP_DIR)/5_4_eco.odb \
+		HOLD_ECO_SPEF=$(TOP_DIR)/5_4_extract.spef HOLD_ECO_OUT=$@ \
+		$(call top_back_openroad,$(TOP_HOLD_ECO_THREADS)) flow/top/hold_eco.tcl,5_5_hold)
 	@grep -E "^hold_eco" $(TOP_DIR)/logs/5_5_hold.log | tail -16
+
+# The first pass's wires, extracted in a session of their own
+$(TOP_DIR)/5_5_extract.stamp: $(TOP_DIR)/5_5_hold.stamp FORCE
+	@$(STAMP) $@ $< flow/common/extract.tcl flow/common/net_names.tcl $(ASAP7)/rcx_patterns.rules
+
+$(TOP_DIR)/5_5_extract.spef: $(TOP_DIR)/5_5_extract.stamp $(TOP_DIR)/5_5_hold.odb
+	$(call top_run,env EXTRACT_THREADS=$(TOP_EXTRACT_THREADS) EXTRACT_ODB=$(TOP_DIR)/5_5_hold.odb \
+		EXTRACT_SPEF=$@ $(call top_back_openroad,$(TOP_EXTRACT_THREADS)) flow/common/extract.tcl,5_5_extract)
+
+# Second pass on the first pass's database and its own extraction
+$(TOP_DIR)/5_6_hold.stamp: $(TOP_DIR)/5_5_extract.stamp FORCE
+	@$(STAMP) $@ $< flow/top/hold_eco.tcl "MARGIN=$(TOP_HOLD_ECO_MARGIN) $(TOP_HOLD_ECO_TILE_DERATE)" \
+		"END_ITER=$(TOP_DROUTE_END_ITER)" "LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)"
+
+$(TOP_DIR)/5_6_hold.odb: $(TOP_DIR)/5_6_hold.stamp $(TOP_DIR)/5_5_extract.spef
+	$(call top_run,$(TOP_ECO_VIEWS) env HOLD_ECO_STAGE=hold_eco2 HOLD_ECO_ODB=$(TOP_DIR)/5_5_hold.odb \
+		HOLD_ECO_SPEF=$(TOP_DIR)/5_5_extract.spef HOLD_ECO_OUT=$@ \
+		$(call top_back_openroad,$(TOP_HOLD_ECO_THREADS)) flow/top/hold_eco.tcl,5_6_hold)
+	@grep -E "^hold_eco2" $(TOP_DIR)/logs/5_6_hold.log | tail -16
 
 # Final database, netlist, parasitics and GDS, with the tile's GDS merged
 # into each tile instance
@@ -141,10 +163,10 @@ top-final: $(TOP_DIR)/6_final.gds
 
 TOP_GDS_FILES := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_TILE_GDS)
 
-$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_5_hold.stamp FORCE
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_6_hold.stamp FORCE
 	@$(STAMP) $@ $< flow/top/final.tcl
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp $(TOP_DIR)/5_5_hold.odb
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp $(TOP_DIR)/5_6_hold.odb
 	$(call top_run,$(call top_back_openroad,$(TOP_FINAL_THREADS)) flow/top/final.tcl,6_final)
 
 $(TOP_DIR)/6_final_gds.stamp: $(TOP_DIR)/6_final.stamp FORCE

@@ -10,6 +10,17 @@
 # the top, where the tile's fast view gives an output hold 10 to 24 ps
 # later than the flat netlist (the tile views' comparison with flat timing).
 # Only the extracted wires show the first; only a margin covers the second.
+#
+# The stage runs twice. HOLD_ECO_ODB names the database read, HOLD_ECO_SPEF
+# its extraction, HOLD_ECO_OUT the database written and HOLD_ECO_STAGE the
+# name of the pass in the log and the reports. The first pass reads the
+# routed, Vt-swapped database; its detailed route may route again nets it did
+# not touch: in signoff_0391ddc it shortened two axi_clk chain nets (19.1 to
+# 13.9 fF and 17.0 to 11.8 fF), every axi_clk register clocked 10.5 ps earlier
+# at FF, and two axi_clk-to-clk paths it had left at +10.5 and +10.2 ps
+# reached sign-off at -0.32 and -0.09 ps. The second pass reads the first
+# pass's database with its own extraction, so the stage ends judged on the
+# wires that the first pass left.
 
 source flow/common/asap7.tcl
 source flow/tile/corners.tcl
@@ -20,9 +31,11 @@ set reports $out/reports
 set_thread_count $::env(TOP_BACK_THREADS)
 file mkdir $reports
 
+set stage $::env(HOLD_ECO_STAGE)
+set spef $::env(HOLD_ECO_SPEF)
 read_top_corners {slow fast}
-read_db $out/5_4_eco.odb
-rename_nets_apart hold_eco
+read_db $::env(HOLD_ECO_ODB)
+rename_nets_apart $stage
 set_asap7_rules
 set_routing_layers -signal M2-M7 -clock M5-M7
 foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENT) {
@@ -31,11 +44,12 @@ foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENT) {
 set block [ord::get_db_block]
 
 # Read the extraction, the constraints and the extraction again, as
-# sign-off does. The Vt swaps of the previous stage kept every footprint,
-# so its extraction still holds.
+# sign-off does. In the first pass the Vt swaps of the previous stage kept
+# every footprint, so that stage's extraction still holds; the second pass
+# reads the extraction of the database it reads.
 proc read_extraction {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::out/5_4_extract.spef
+    read_spef -corner $corner $::spef
   }
 }
 read_extraction
@@ -87,9 +101,9 @@ proc count_hold {stage} {
   puts [format "%s: hold WNS %.1f ps at FF, setup WNS %.1f ps at SS" $stage [hold_slack] [setup_slack]]
 }
 
-report_tile_slack hold_eco_before
-count_hold hold_eco_before
-report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $reports/hold_eco_before.txt
+report_tile_slack ${stage}_before
+count_hold ${stage}_before
+report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $reports/${stage}_before.txt
 
 # Record every instance with its placement status and master
 remove_fillers
@@ -104,7 +118,7 @@ foreach inst [$block getInsts] {
 # as there, since mode shift times the same pins.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-puts [format "hold_eco: worst slew slack %.1f ps before the repair" [sta::max_slew_check_slack]]
+puts [format "$stage: worst slew slack %.1f ps before the repair" [sta::max_slew_check_slack]]
 repair_design -slew_margin 5 -cap_margin 5
 
 # repair_design leaves a pin whose slew comes from the wire, not from its
@@ -113,11 +127,11 @@ repair_design -slew_margin 5 -cap_margin 5
 # buffer of its own halfway along the wire from its driver.
 set slew_buffers 0
 foreach corner {slow fast} {
-  report_check_types -max_slew -max_count 100 -scenes $corner > $reports/hold_eco_slew_$corner.rpt
+  report_check_types -max_slew -max_count 100 -scenes $corner > $reports/${stage}_slew_$corner.rpt
 }
 set slew_pins [dict create]
 foreach corner {slow fast} {
-  set file [open $reports/hold_eco_slew_$corner.rpt]
+  set file [open $reports/${stage}_slew_$corner.rpt]
   foreach line [split [read $file] "\n"] {
     if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> pin limit slew slack]} {
       if {$slack < 0.05 * $limit} {
@@ -131,13 +145,13 @@ set dbu [$block getDbUnitsPerMicron]
 dict for {pin figures} $slew_pins {
   set sta_pin [get_pins -quiet $pin]
   if {$sta_pin eq "" || [get_property $sta_pin direction] ne "input"} {
-    puts "hold_eco: $pin slew [lindex $figures 0] ps, limit [lindex $figures 1] ps, not an input, left as it is"
+    puts "$stage: $pin slew [lindex $figures 0] ps, limit [lindex $figures 1] ps, not an input, left as it is"
     continue
   }
   set net [get_nets -of_objects $sta_pin]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1} {
-    puts "hold_eco: $pin slew [lindex $figures 0] ps, limit [lindex $figures 1] ps, no single driver, left as it is"
+    puts "$stage: $pin slew [lindex $figures 0] ps, limit [lindex $figures 1] ps, no single driver, left as it is"
     continue
   }
   set load_iterm [sta::sta_to_db_pin $sta_pin]
@@ -147,12 +161,12 @@ dict for {pin figures} $slew_pins {
   set x [expr {($x0 + $x1) / 2.0 / $dbu}]
   set y [expr {($y0 + $y1) / 2.0 / $dbu}]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -location [list $x $y] \
-    -buffer_name slew_eco$slew_buffers -net_name slew_eco${slew_buffers}_net
-  puts [format "hold_eco: %s slew %s ps, limit %s ps: buffer slew_eco%d at (%.1f, %.1f)" $pin {*}$figures \
+    -buffer_name ${stage}_slew$slew_buffers -net_name ${stage}_slew${slew_buffers}_net
+  puts [format "%s: %s slew %s ps, limit %s ps: buffer ${stage}_slew%d at (%.1f, %.1f)" $stage $pin {*}$figures \
     $slew_buffers $x $y]
   incr slew_buffers
 }
-puts "hold_eco: $slew_buffers buffers halfway along long wires"
+puts "$stage: $slew_buffers buffers halfway along long wires"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
 repair_shift_hold $hold_margin
@@ -172,9 +186,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-puts "hold_eco: $added cells added, [expr {[llength $changed] - $added}] resized"
+puts "$stage: $added cells added, [expr {[llength $changed] - $added}] resized"
 if {[dict size $before] + $added != [llength [$block getInsts]]} {
-  error "hold_eco: [expr {[dict size $before] + $added - [llength [$block getInsts]]}] cells removed"
+  error "$stage: [expr {[dict size $before] + $added - [llength [$block getInsts]]}] cells removed"
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -201,16 +215,16 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "hold_eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/congestion_hold_eco.rpt
+puts "$stage: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion_$stage.rpt
 
 if {[llength $changed]} {
-  detailed_route -output_drc $reports/hold_eco_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1 \
     -droute_end_iter $::env(TOP_DROUTE_END_ITER)
   if {![design_is_routed]} {
-    error "hold_eco: unrouted nets remain"
+    error "$stage: unrouted nets remain"
   }
-  puts "hold_eco: [detailed_route_num_drvs] violations after detailed routing"
+  puts "$stage: [detailed_route_num_drvs] violations after detailed routing"
 }
 
 # Fill the rows with fillers of every Vt
@@ -219,4 +233,4 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 check_placement -verbose
 global_connect
 report_design_area
-write_db $out/5_5_hold.odb
+write_db $::env(HOLD_ECO_OUT)
