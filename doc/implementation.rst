@@ -472,6 +472,17 @@ is locked during legalization, so that only the delay cells move; the
 nets on them lose their wires and are routed again, globally and in
 detail. The rows are then filled.
 
+The hold ECO runs twice. The detailed route of the first pass
+(``5_5_hold.odb``) may route again nets that the pass did not touch: in run
+``signoff_0391ddc`` it shortened two ``axi_clk`` chain nets of the clock
+tree (19.1 to 13.9 fF and 17.0 to 11.8 fF), every ``axi_clk`` register
+clocked 10.5 ps earlier at FF, and two ``axi_clk``-to-``clk`` paths that
+the pass had left at +10.5 and +10.2 ps reached sign-off at -0.32 and
+-0.09 ps. The first pass's database is therefore extracted in a session of
+its own (``5_5_extract.spef``) and the same script runs again on it
+(``5_6_hold.odb``), so that the stage ends judged on the wires that the
+first pass left; the final stage reads the second pass's database.
+
 Every stage that times reads or estimates the parasitics before the SDC,
 and again after it, as sign-off reads SPEF, SDC and SPEF, so that
 ``at_mean_arrival`` picks the budgets' reference register from wired

@@ -438,3 +438,13 @@ not give. Each record is in this folder under the name in the first column.
      - tile 0; top 0 router violations, 0 deck markers
      - tile 44,420 cells, top 23,327
      - tile SIGNOFF PASS (and ``--release`` PASS); top SIGNOFF FAIL on ``slack`` alone (hold at FF, axi_clk into clk, after the hold ECO's route moved axi_clk 10.5 ps earlier); every project check passes
+   * - ``top_hold_eco2``
+     - fb7340b
+     - second hold ECO pass on ``signoff_0391ddc``'s build, 4 threads, sign-off ``slack`` and ``electrical``
+     - top +16.1
+     - 0.0
+     - top +9.1 (shift), +10.7 (func)
+     - -
+     - 0 router violations
+     - top 23,389 cells (62 added)
+     - sign-off ``slack`` and ``electrical`` PASS; the second pass is in the whole run ``signoff_fb7340b``
