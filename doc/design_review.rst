@@ -170,4 +170,5 @@ Second review
        tile 0 by 22.8 ps at SS in mode func and holds 7 to 10 ps below the
        view at the tile's edge. Run ``signoff_2a89544``: the latest tile
        register at 544.4 ps at SS against 600 ps, and flat timing meets
-       every group in both modes.
+       every group in both modes. Run ``signoff_fb7340b``: 557.6 ps, and
+       flat timing meets every group in both modes.

@@ -164,9 +164,9 @@ multiplexers: at 0 they pass ``clk`` and ``axi_clk``, at 1 they pass
 ``shift``; the constraints take it as a constant in each mode.
 
 The insertion delay from the ``clk`` port to the tile registers is at
-most 544.4 ps at SS on the routed block, against the specification's
-600 ps (the tiles' ``clk`` pins at 344.4 to 364.2 ps plus 180.2 ps inside
-the tile; run ``signoff_2a89544``, check ``check-clock-insertion``). The
+most 557.6 ps at SS on the routed block, against the specification's
+600 ps (the tiles' ``clk`` pins at 364.1 to 377.3 ps plus 180.2 ps inside
+the tile; run ``signoff_fb7340b``, check ``check-clock-insertion``). The
 timing models carry the tree's latency in their arcs, so you time the block's ports
 against the clocks at the ports.
 
@@ -417,29 +417,32 @@ The peak workload is the testbench's ``workload`` test: every link valid
 in every cycle, the seam caps reached in every tile and direction, and
 random data on the track bus. The worst instance is ``u_tile3`` on VDD at
 17.92 mV (2.56%): 12.52 mV from the top and 5.40 mV inside the tile; the
-best is ``u_tile0`` on VSS at 10.26 mV (1.47%) (run ``signoff_2a89544``).
+best is ``u_tile0`` on VSS at 10.26 mV (1.47%) (run ``signoff_fb7340b``).
 Power and drops rest on parasitics estimated from placement, so they are
 estimates.
 
 Open items
 ----------
 
-- The block is not signed off: in run ``signoff_2a89544`` the tile got
-  SIGNOFF PASS and the block's sign-off failed only ``drc``, on 356 jogs
-  of its power grid's M5 via pads (rule M5.AUX.3). The grid is changed to
-  remove them; a whole run must show the result, and the views and
-  figures of that run replace these.
+The block and the tile are signed off in one whole run, ``signoff_fb7340b``:
+SIGNOFF PASS at both levels and every project check passing. The views
+and figures of these notes are that run's. What stays open:
+
 - The tile's worst slew is 15.5 ps under its 320 ps limit at SS (4.8%),
-  short of the 5% margin aimed at by 0.5 ps; the top's setup margin at
-  SS is +5.0 ps, short of the 1% of the period aimed at (9.4 ps)
-  (run ``signoff_2a89544``).
+  short of the 5% margin aimed at by 0.5 ps; the block meets every margin
+  aimed at (setup +16.1 ps at SS, hold +9.1 ps at FF, slew 5.0%).
 - The power and the drops of the IR report rest on parasitics estimated
   from placement.
-- Hold on the tile's outputs reads 7 to 24 ps better on the timing
+- Hold on the tile's outputs reads 5 to 24 ps better on the timing
   models than flat, since a model's clock-to-output arc is one late
-  table; the block keeps that margin itself, and flat timing checks it
-  (run ``signoff_2a89544``).
+  table; the block keeps that margin itself, and flat timing checks it.
+  The inputs of cal and trk_in read 11.2 ps (SS) and 8.0 ps (FF) apart
+  between the models and flat, from where the port budgets' reference
+  register is found, plus at most 3.0 ps (run ``signoff_fb7340b``).
 - Counted from the mean clock arrival rather than from the reference
   register's derated arrival, ``scan_out`` of tile 7's chain 2 misses
   setup by 22.2 ps at SS in mode ``func``, where nothing reads it (run
   ``top_clock_insertion``).
+- The block carries 6,980 hold buffers after re-timing, more than its
+  5,024 cells of logic, most of them on paths from the chip's inputs into
+  tile pins.

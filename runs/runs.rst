@@ -448,3 +448,13 @@ not give. Each record is in this folder under the name in the first column.
      - 0 router violations
      - top 23,389 cells (62 added)
      - sign-off ``slack`` and ``electrical`` PASS; the second pass is in the whole run ``signoff_fb7340b``
+   * - ``signoff_fb7340b``
+     - fb7340b
+     - whole ``make signoff`` from a clean clone, 5 h 8 min, every step
+     - tile +32.0, top +16.1, flat +28.4
+     - 0.0
+     - tile +6.1, top +9.1, flat +1.3
+     - 0.0003
+     - tile 0; top 0 router violations, 0 deck markers
+     - tile 44,420 cells, top 23,389
+     - SIGNOFF PASS at both levels (and ``--release`` PASS at the tile); every project check passes
