@@ -457,4 +457,4 @@ not give. Each record is in this folder under the name in the first column.
      - 0.0003
      - tile 0; top 0 router violations, 0 deck markers
      - tile 44,420 cells, top 23,389
-     - SIGNOFF PASS at both levels (and ``--release`` PASS at the tile); every project check passes
+     - SIGNOFF PASS at both levels, and ``--release`` PASS at both levels (release 1.0); every project check passes

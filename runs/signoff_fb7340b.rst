@@ -148,6 +148,12 @@ The top's sign-off (``signoff run signoff/grs_top.toml -j 12 --record``,
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS grs_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
+The top's release run on the same build (``signoff run
+signoff/grs_top.toml --release -j 6 --out build/release_top``, low
+priority, about 1 h 56 min, beside the top's sign-off and then alone):
+``SIGNOFF PASS grs_top: 29 passed; not applicable: lock, frozen, antenna,
+rebuilt, faults``, ``record`` 19 of 19 items passed.
+
 The top has 23,389 cells (5,024 from synthesis), 2,680.5 um2 of cells and
 349,705 um of wire, 0 router violations. Margins against the aims: setup
 +16.1 ps at SS (1% of the period, 9.4 ps, met), hold +9.1 ps at FF (aim

@@ -141,12 +141,18 @@ Open, each with its figure:
 
 ## Release 1.0
 
-Not made. The tile's `signoff run --release` passed on the build of
-`signoff_2a89544` (SIGNOFF PASS, 28 checks). The top's release run was
-stopped once its sign-off had failed `drc`. Release 1.0 waits for one
-whole `make signoff` run of one commit with SIGNOFF PASS at both levels
-and every project check passing, and for `signoff run --release` at both
-levels on it.
+Release 1.0 is the design and flow of commit fb7340b, signed off by its
+whole run `signoff_fb7340b`; the tag `v1.0` marks the commit that records
+that run and these release runs, which changes only `README.md`, `doc/`
+and `runs/` after fb7340b. On the run's build:
+
+- `signoff run signoff/grs_tile.toml --release -j 4`: SIGNOFF PASS, 28
+  checks passed, `record` 19 of 19.
+- `signoff run signoff/grs_top.toml --release -j 6`: SIGNOFF PASS, 29
+  checks passed, `record` 19 of 19.
+
+Nothing is pending in `signoff/pending`. The items under Open above stay
+open in the release, each with its figure.
 
 ## Using the repository
 
