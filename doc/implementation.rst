@@ -7,6 +7,12 @@ on the figures below, and the tile's own flow rebuilds and checks them.
 What the chip sees of ``grs_top`` (outline, pins, supply, clocks, port
 budgets and views) is in the integration notes.
 
+.. figure:: ../runs/grs_tile_layout.png
+
+   The routed tile of the whole run ``signoff_fb7340b``, 146.88 x 73.44 um,
+   drawn by ``scripts/layout_picture.py`` from its GDS: M2 grey, M3 blue,
+   M4 red, M5 green, M6 orange.
+
 Port budgets
 ------------
 

@@ -421,6 +421,31 @@ best is ``u_tile0`` on VSS at 10.26 mV (1.47%) (run ``signoff_fb7340b``).
 Power and drops rest on parasitics estimated from placement, so they are
 estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one register, ``LINK_MASK`` at ``0x0010``, with which you
+take a calorimeter link out of the trigger for whole events (interface
+description, Link mask). Nothing else changes at the block's boundary: the
+ports, the outline, the pins and their order, the supply pins and the port
+budgets are release 1.0's, and the tiles are the same cells with the same
+views. Only the top's own logic differs, by an ECO on release 1.0's routed
+top (``make link-mask-final``).
+
+Take the top's views of release 1.1 from ``build/link_mask/checks/handoff/``
+(``make link-mask-handoff``), which holds the same set of files as
+``build/handoff/``. The tile's views are release 1.0's.
+
+Two rules are new for the chip:
+
+- Apply ``axi_rst_n`` at power-up no later than cycle ``r + 5`` of the first
+  core reset. ``LINK_MASK`` is undefined until then.
+- An AXI reset alone clears ``LINK_MASK`` and puts every link back into the
+  trigger from the next event, so write it again after an AXI reset.
+
+A write to ``0x0010`` that release 1.0 answered with SLVERR is now carried
+out and answered with OKAY.
+
 Open items
 ----------
 

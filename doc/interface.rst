@@ -162,7 +162,7 @@ fixed number of cycles unless a reset catches it. A read offered together with
 a complete write is taken at the earliest at the edge at which the write
 response is taken.
 
-Accesses to ``ID`` and ``CONTROL``, and the SLVERR answers to partial strobes
+Accesses to ``ID``, ``CONTROL`` and ``LINK_MASK``, and the SLVERR answers to partial strobes
 and unmapped addresses, are served in the ``axi_clk`` domain. Tile accesses
 and reads of ``FRAME_STATUS`` and ``FRAME_COUNT`` cross to the core and take a
 fixed 12 ``clk`` cycles from the edge at which the slave takes them to the edge
@@ -219,6 +219,12 @@ Address map
      - 0
      - frames started since the core reset, wrapping; it counts a frame 2
        cycles before its ``frame_start`` reaches the tiles
+   * - ``0x0010``
+     - ``LINK_MASK``
+     - RW
+     - 0
+     - bit ``4t + l`` masks link ``l`` of tile ``t``; reset by ``axi_rst_n``
+       only; present from release 1.1 (unmapped before)
    * - ``0x8000 + 0x400 t + 4 a``
      - tile ``t``, register ``a``
      -
@@ -230,6 +236,52 @@ still reads tile ``t`` alone.
 
 Unused bits of ``CONTROL`` read 0. Writes to ``ID``, ``FRAME_STATUS`` and
 ``FRAME_COUNT`` change nothing. A partial strobe gives SLVERR at any address.
+
+Link mask
+~~~~~~~~~
+
+``LINK_MASK`` is present from release 1.1. While bit ``4t + l`` is set, link
+``l`` of tile ``t`` is taken as if ``cal_valid[4t+l]`` were 0 in every word:
+it gives no candidate and no seam copy, and ``LINK_WORDS``, the seam
+counters and the fan-in counts, of its own tile and of its neighbours, count
+nothing of it. ``cal_data`` of a masked link may carry anything, since the
+tile reads data only with its valid. A read returns the register as last
+written or reset, whether or not an event boundary has passed since.
+
+A link is masked for whole events only. Let ``b`` be the first cycle in which
+``s_axi_bvalid`` is high for an OKAY write to ``LINK_MASK``. The register
+holds the new value from cycle ``b``. Every event whose word 0 is presented
+in cycle ``b + 1`` or later uses the new value, from its word 0 to its word
+53, until the next OKAY write or AXI reset. An event whose word 0 was
+presented in cycle ``b`` or earlier uses the old value to its end. A write
+during an event therefore leaves that event complete and masks the next
+one. This rule is exact, not free. A write with a partial strobe is
+answered with SLVERR and changes nothing.
+
+Events are 54 cycles long, so within one core reset every word 0 falls on
+the same phase of ``axi_clk``, and ``b`` can equal the cycle of a word 0 or
+the cycle before it only after a core reset released at the other phase.
+
+Each reset alone:
+
+- ``axi_rst_n``: the register is 0 from the first ``axi_clk`` edge ``a`` at
+  which ``axi_rst_n`` is sampled low. Events whose word 0 is presented in
+  cycle ``a + 1`` or later are unmasked, and earlier events keep the mask
+  that they started with. Traffic runs on through the AXI reset, so every
+  masked link is back in the trigger from the next event until
+  ``LINK_MASK`` is written again.
+- ``rst_n``: the register keeps its value. While the tiles are in reset they
+  drop every word, masked or not. The first event after the core reset, whose
+  word 0 is presented in cycle ``r + 6``, uses the register as it is in cycle
+  ``r + 5``, and later events follow the rule above.
+
+At power-up ``LINK_MASK`` is undefined until ``axi_rst_n`` has been sampled
+low. Apply the AXI reset no later than cycle ``r + 5`` of the first core
+reset.
+
+No transfer is taken while either domain is in reset, ``LINK_MASK`` included.
+A write or read of ``LINK_MASK`` offered in the first cycle in which the
+slave is ready again after either reset is taken and carried out as usual.
 
 Tile registers
 --------------

@@ -316,6 +316,62 @@ core reset begins is answered with SLVERR. The first transfer offered after
 a reset is taken at the first ``axi_clk`` edge at which the slave is ready,
 at most 16 ``axi_clk`` cycles after the later reset ends.
 
+Link mask
+---------
+
+From release 1.1 on, a noisy or dead calorimeter link can be taken out of
+the trigger without a reload of its tile. Bit ``4t + l`` of the
+``LINK_MASK`` register masks link ``l`` of tile ``t``. A masked link reaches
+its tile with ``cal_valid`` at 0, so its words give no candidate, no seam
+copy and no count in ``LINK_WORDS``, in the seam counters or in the fan-in
+counts, in its own tile or in a neighbour. ``cal_data`` passes unchanged,
+since the tile reads a word's data only with its valid.
+
+The register is held in the AXI slave, in the ``axi_clk`` domain, and is
+reset by ``axi_rst_n`` only, as ``CONTROL`` is. It takes a written value at
+the edge at which ``s_axi_bvalid`` rises. A core-side copy of 32 registers
+in the ``clk`` domain, four for each tile, takes the register at the edge
+that ends the cycle before the tile's ``frame_start``, which is the cycle
+of the event's word 53. The copy is cleared at every edge at which the
+tile's ``rst_n`` pin is low. That pin is driven one cycle ahead of the
+tile's own registers, so the copy is loaded at the edge before word 0 of
+the first event after a core reset, and the load is not lost to the clear.
+An AND gate for each link, between the ``cal_valid`` port and the tile pin,
+clears the valid while the copy is set. Because the copy changes only at an
+event boundary, every event is masked whole or not at all. The interface
+description gives the exact cycle at which a write, or either reset, takes
+effect.
+
+``LINK_MASK`` has no defined value until the first AXI reset. At power-up,
+``axi_rst_n`` must be sampled low at an ``axi_clk`` edge no later than cycle
+``r + 5`` of the first core reset, so that the first event reads a cleared
+register.
+
+The register feeds the copies directly. ``axi_clk`` edges are ``clk`` edges
+of a fixed phase, so this path is timed in one core period, as every other
+path between the two clocks is, and it needs no synchronizer. Its hold is
+checked at the common edge: the copy that samples at edge ``b`` must still
+see the old value. The gate adds one cell to the ``cal_valid`` inputs,
+whose budget leaves 536.9 ps of the core period to the top and the tile
+after the 28.2 ps of setup uncertainty.
+
+Release 1.1 adds the function as an ECO on release 1.0's routed top. The
+tiles, the outline, the pins and the clock trees stay as they are. The 32
+gates are placed in the strip south of the tiles next to the ``cal_valid``
+pins. The clk tree reaches only the band north of the tiles, so each copy
+is placed in the band beside a flop of its tile's clock segment and hangs
+on that flop's leaf, and its output crosses the tile on M7 to its gate.
+The 32 registers of ``LINK_MASK`` hang on leaves of the ``axi_clk`` tree
+beside the slave's read registers. Each of the 64 new flip-flops joins the
+scan chain right after a flop of its own leaf, in the top's share.
+
+Two paths are new in the timing classes. From the register to the copies
+is an ``axi_clk`` to ``clk`` path in one core period, whose hold at the
+common edge decides that word 0 in cycle ``b`` keeps the old value. From
+the copy through the gate to the tile pin is a ``clk`` path into a tile
+input, whose hold at the load edge keeps word 53 of the previous event on
+the old mask. Sign-off times both in every mode and corner.
+
 Floorplan
 ---------
 

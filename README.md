@@ -10,17 +10,13 @@ AXI4-Lite slave, the configuration fan-out, the seam ring with its wrap, the
 event-frame counter, the reset pipelines and the output streams. A 256-bit
 track bus crosses every tile through two register stages.
 
-![Routed tile](runs/grs_tile_layout.png)
-
-The routed tile of the whole run `signoff_fb7340b` (drawn by
-`scripts/layout_picture.py` from its GDS), 146.88 x 73.44 um: M2 grey,
-M3 blue, M4 red, M5 green, M6 orange.
-
 ![Routed top](runs/grs_top_layout.png)
 
-The routed top of the same run, 1,254.96 x 89.64 um: eight tiles in a row
-under the band of the top's logic; M4 red, M5 green, M6 orange and the M7
-straps blue.
+The routed top of the whole run `signoff_fb7340b` (drawn by
+`scripts/layout_picture.py` from its GDS), 1,254.96 x 89.64 um: eight
+tiles in a row under the band of the top's logic; M4 red, M5 green, M6
+orange and the M7 straps blue. The routed tile is drawn in the
+implementation notes.
 
 ## RTL freeze
 
