@@ -172,3 +172,116 @@ Second review
        register at 544.4 ps at SS against 600 ps, and flat timing meets
        every group in both modes. Run ``signoff_fb7340b``: 557.6 ps, and
        flat timing meets every group in both modes.
+
+Link mask review
+----------------
+
+The link mask of release 1.1 (specification, Link mask) changes the
+architecture, so it was reviewed again by a reader who had only the
+requirements and the changed specification. The testbench writer, who
+worked from the same documents, added row M9. Each row's fix is in the
+specification and the interface description. The tests are runs of the
+testbench of release 1.1, the patched copy that ``make link-mask-src``
+writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The copy is loaded at edge ``r + 6``, which would also be the tile's
+       last reset edge. With the clear taken at the tile's own reset edges
+       the clear wins, and the first event after a core reset runs
+       unmasked with a mask set.
+     - high
+     - The copy is cleared by the tile's ``rst_n`` pin, which is one cycle
+       ahead of the tile's registers, so edge ``r + 6`` loads it. The
+       specification states the clear and the load edge.
+     - ``+test=reset_core``: a core reset with a mask set, and the first
+       two events after it use the kept value; the same run fails on a copy
+       that is also cleared at edge ``r + 6``.
+   * - M2
+     - The rule "word 0 in cycle ``b + 1`` or later" is exact only if the
+       register changes at the edge at which ``s_axi_bvalid`` rises. A
+       register written two cycles before its response gives two events
+       the new value that the rule gives the old one.
+     - medium
+     - The specification states that the register takes the value at the
+       edge at which ``s_axi_bvalid`` rises.
+     - ``+test=config``: responses 2 cycles before, at, and 2 and 4 cycles
+       after word 0, each event checked to the cycle;
+       ``+test=reset_core`` and ``+test=reset_axi``: the odd offsets.
+   * - M3
+     - At power-up with ``rst_n`` released before any AXI reset, the copies
+       load an undefined register at edge ``r + 6`` and drive unknown
+       valids into every tile.
+     - medium
+     - The specification and the integration notes require ``axi_rst_n``
+       to be sampled low no later than cycle ``r + 5`` of the first core
+       reset.
+     - ``make link-mask-own-checks``: the four-state simulation of the
+       patched RTL, with both resets from the first cycle.
+   * - M4
+     - The ``clk`` tree reaches only the band, so a copy on an existing
+       leaf sits about 73 um from its gate in the south strip. Neither the
+       register-to-copy hold at edge ``b`` nor the copy-to-tile-pin hold
+       at the load edge was in the timing classes.
+     - medium
+     - The specification places the copies in the band beside a flop of
+       their tile's segment, their outputs crossing the tile on M7, and
+       names both paths as timing classes of their own.
+     - ``signoff run signoff/grs_top_link_mask.toml`` (slack in both modes
+       at SS and FF) and ``make link-mask-flat-timing`` on the ECO's top.
+   * - M5
+     - A write with a partial strobe is answered with SLVERR, yet has a
+       cycle ``b`` to which the rule gives a new value; the rule has no
+       end, and "as last written" is wrong after an AXI reset.
+     - low
+     - The rule counts OKAY writes only, holds until the next OKAY write
+       or AXI reset, and a read returns the value as last written or reset.
+     - ``+test=config``: strobes 0, 7, E and 8 give SLVERR and change
+       nothing; ``+test=reset_axi``: a read in the first ready cycle after
+       an AXI reset returns 0.
+   * - M6
+     - An AXI reset alone clears the register, so every masked link is
+       back in the trigger from the next event, with its tables and caps
+       untouched.
+     - low
+     - Intended, as the register is reset by ``axi_rst_n``. The interface
+       description and the integration notes say to write the register
+       again after an AXI reset.
+     - ``+test=reset_axi``: AXI resets 2 and 1 cycles before, at, and 1
+       cycle after word 0 with a mask set, each event checked.
+   * - M7
+     - The gate's budget was quoted as 565 ps, without the 28.2 ps of
+       setup uncertainty.
+     - low
+     - The specification quotes 536.9 ps.
+     - ``signoff run signoff/grs_top_link_mask.toml``: setup of the
+       ``cal_valid`` inputs at SS.
+   * - M8
+     - Events are 54 cycles long, so within one core reset every word 0
+       falls on the same ``axi_clk`` phase, and ``b`` can equal a word 0's
+       cycle or the cycle before only after a release at the other phase.
+       A bench with one phase tests only half of the rule.
+     - low
+     - The interface description states it.
+     - ``+test=config`` covers the even offsets, ``+test=reset_core`` and
+       ``+test=reset_axi`` the odd ones after a release at the other phase.
+   * - M9
+     - "From that edge it takes no transfer" at the core reset reads as if
+       no handshake completes at the edge at which the slave sees the
+       reset. A transfer whose ready rose one ``axi_clk`` cycle before is
+       taken at that edge, in release 1.0 as in 1.1.
+     - low
+     - The interface description says that such a transfer is taken and
+       answered with SLVERR if it crosses to the core, and as usual if it is
+       served in the ``axi_clk`` domain.
+     - Not covered: the bench offers transfers only after the slave has
+       seen the reset.
+

@@ -177,10 +177,13 @@ readies rise again 6 ``axi_clk`` cycles after the first cycle in which
 ``axi_rst_n`` is high, whether or not an access was in flight.
 
 If ``rst_n`` is low in cycle ``x``, the slave sees the core reset at the first
-``axi_clk`` edge at or after ``clk`` edge ``x + 3``. From that edge it takes no
-transfer, and every access that crosses to the core and has not been answered
-by then is answered with SLVERR, with read data 0. Accesses served in the
-``axi_clk`` domain are answered as usual. The readies rise again at the first
+``axi_clk`` edge at or after ``clk`` edge ``x + 3``. From that edge it raises
+no ready, and every access that crosses to the core and has not been answered
+by then is answered with SLVERR, with read data 0. A transfer whose ready was
+raised at the edge before is still taken at that edge: it is answered with
+SLVERR if it crosses to the core, and as usual if it is served in the
+``axi_clk`` domain. Accesses served in the ``axi_clk`` domain are answered as
+usual. The readies rise again at the first
 ``axi_clk`` edge at or after ``clk`` edge ``r + 12``, where ``r`` is the first
 cycle with ``rst_n`` high. A ``rst_n`` that is low for one cycle has the same
 effect as a longer one.

@@ -214,6 +214,40 @@ foreach entry $endpoint_pins {
 }
 puts "insert: [llength $link_mask_cells] logic cells and [llength $flops] registers added, [llength $endpoint_pins] pins rewired"
 
+# Count the start cells that the rewiring left without loads. The frozen
+# placement keeps them where they are.
+set dead [dict create]
+set found 1
+while {$found} {
+  set found 0
+  dict for {name entry} $before {
+    if {[dict exists $dead $name]} continue
+    set inst [$block findInst $name]
+    if {[$inst isBlock] || [string match SDFH* [lindex $entry 1]] || [string match TAPCELL* [lindex $entry 1]]} continue
+    set outputs 0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      incr outputs
+      set net [$iterm getNet]
+      incr loads [llength [$net getBTerms]]
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal] && ![dict exists $dead [[$other getInst] getName]]} {
+          incr loads
+        }
+      }
+    }
+    if {$outputs && !$loads} {
+      dict set dead $name 1
+      set found 1
+    }
+  }
+}
+puts "insert: [dict size $dead] start cells left without loads"
+set file [open $reports/link_mask_unloaded.txt w]
+puts $file [join [lsort [dict keys $dead]] "\n"]
+close $file
+
 # Find the clock of a leaf net up its tree: clk or axi_clk
 set leaf_domain [dict create]
 proc net_driver {net} {
@@ -544,8 +578,8 @@ set_case_analysis 0 [get_ports scan_en]
 set setup_margin [expr {0.05 * [get_property [get_clocks clk] period]}]
 set held_moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 repair_timing -setup -setup_margin $setup_margin {*}$held_moves
-repair_timing -hold -hold_margin 20 -setup_margin $setup_margin {*}$held_moves
-repair_shift_hold 20
+repair_timing -hold -hold_margin $::env(TOP_HOLD_ECO_MARGIN) -setup_margin $setup_margin {*}$held_moves
+repair_shift_hold $::env(TOP_HOLD_ECO_MARGIN)
 
 # Legalize the repair's cells the same way
 set repaired 0

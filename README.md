@@ -135,20 +135,44 @@ Open, each with its figure:
   and at the tile on 36 of 120; the other windows were not checked.
 - No check of the project is pending with the tool (no `tool:` row).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the design and flow of commit fb7340b, signed off by its
-whole run `signoff_fb7340b`; the tag `v1.0` marks the commit that records
-that run and these release runs, which changes only `README.md`, `doc/`
-and `runs/` after fb7340b. On the run's build:
+A release is named by its commits: the design commit holds the sources,
+flow and configuration that `make` builds, and the record commit adds only
+the run's record, `runs/`, `doc/` and this file.
 
-- `signoff run signoff/grs_tile.toml --release -j 4`: SIGNOFF PASS, 28
-  checks passed, `record` 19 of 19.
-- `signoff run signoff/grs_top.toml --release -j 6`: SIGNOFF PASS, 29
-  checks passed, `record` 19 of 19.
+| Release | Design commit | Record commit | Whole run | Verdicts |
+|---|---|---|---|---|
+| 1.0 | fb7340b | e671e0f | `signoff_fb7340b` | `grs_tile` and `grs_top` SIGNOFF PASS; `--release` SIGNOFF PASS at both (28 and 29 checks, `record` 19 of 19 each) |
+| 1.1 | not yet | not yet | not yet run | not signed off (see Release 1.1) |
 
+Release 1.0 is the design and flow of commit fb7340b. On the build of its
+whole run, `signoff run signoff/grs_tile.toml --release -j 4` and
+`signoff run signoff/grs_top.toml --release -j 6` gave SIGNOFF PASS.
 Nothing is pending in `signoff/pending`. The items under Open above stay
-open in the release, each with its figure.
+open in the release, each with its figure. Release 1.1 keeps release 1.0's
+`rtl/`, `tb/`, `sdc/`, flow scripts of both levels and their sign-off
+configurations, so `make` still rebuilds release 1.0's databases exactly.
+
+### Release 1.1
+
+Release 1.1 adds the calorimeter link mask, register `LINK_MASK` at
+`0x0010` (specification and interface description, Link mask), as an ECO
+on release 1.0's routed top:
+
+- `eco/link_mask_rtl.patch` and `eco/link_mask_tb.patch`, which
+  `make link-mask-src` applies to a copy of the sources in
+  `build/link_mask/src/`;
+- the ECO stage, `make link-mask-final` (`flow/link_mask.mk`,
+  `flow/link_mask/`): synthesis of the patched RTL with the top's own
+  script and settings, a proof against release 1.0's netlist that finds
+  the changed registers, the copy of their cones into release 1.0's final
+  top database, placement near the loads with every start cell locked,
+  leaves of the existing trees, the scan chains, repair of the new nets,
+  an incremental route, extraction, a hold pass, fill and the GDS;
+- `signoff/grs_top_link_mask.toml`, with the same locked limits, a
+  `[frozen]` table whose start is release 1.0's final top, and its own
+  goals.
 
 ## Using the repository
 
