@@ -332,7 +332,9 @@ reset by ``axi_rst_n`` only, as ``CONTROL`` is. It takes a written value at
 the edge at which ``s_axi_bvalid`` rises. A core-side copy of 32 registers
 in the ``clk`` domain, four for each tile, takes the register at the edge
 that ends the cycle before the tile's ``frame_start``, which is the cycle
-of the event's word 53. The copy is cleared at every edge at which the
+of the event's word 53. The frame counter marks that cycle with a register
+of its own next to each tile, loaded from the same launch stage as the
+band's ``frame_start`` copies. The copy is cleared at every edge at which the
 tile's ``rst_n`` pin is low. That pin is driven one cycle ahead of the
 tile's own registers, so the copy is loaded at the edge before word 0 of
 the first event after a core reset, and the load is not lost to the clear.
@@ -362,8 +364,9 @@ pins. The clk tree reaches only the band north of the tiles, so each copy
 is placed in the band beside a flop of its tile's clock segment and hangs
 on that flop's leaf, and its output crosses the tile on M7 to its gate.
 The 32 registers of ``LINK_MASK`` hang on leaves of the ``axi_clk`` tree
-beside the slave's read registers. Each of the 64 new flip-flops joins the
-scan chain right after a flop of its own leaf, in the top's share.
+beside the slave's read registers, and the eight frame marks hang on the
+leaves over the middle of their tiles. Each of the 72 new flip-flops joins
+the scan chain right after a flop of its own leaf, in the top's share.
 
 Two paths are new in the timing classes. From the register to the copies
 is an ``axi_clk`` to ``clk`` path in one core period, whose hold at the

@@ -95,12 +95,29 @@ diff -ruN a/rtl/top/grs_frame_counter.sv b/rtl/top/grs_frame_counter.sv
    output logic [5:0]  frame_slot,
    output logic [31:0] frame_count,
    output logic        frame_running
-@@ -64,4 +65,7 @@
+@@ -21,6 +22,7 @@
+   logic       west_band_frame_start;
+   logic       east_band_frame_start;
+   logic [7:0] tile_band_frame_start;
++  logic [7:0] tile_band_frame_last;
+ 
+   // count slots
+   always_ff @(posedge clk) begin
+@@ -64,4 +66,16 @@
  
    assign frame_start = tile_band_frame_start;
  
-+  // mark the cycle before each tile's frame_start
-+  assign frame_last = {{4{east_band_frame_start}}, {4{west_band_frame_start}}};
++  // mark the cycle before frame_start next to each tile
++  // Each copy is a block of its own, so that synthesis keeps eight
++  // registers of the same input apart, one beside each tile.
++  for (genvar t = 0; t < 8; t++) begin : g_frame_last
++    always_ff @(posedge clk) begin
++      tile_band_frame_last[t] <= launch;
++    end
++  end
++
++  assign frame_last = tile_band_frame_last;
++
 +
  endmodule
 diff -ruN a/rtl/top/grs_link_mask.sv b/rtl/top/grs_link_mask.sv

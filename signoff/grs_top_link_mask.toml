@@ -135,17 +135,17 @@ output_pct = [0.0, 20.0]
 [frozen]
 start = "$start/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["link_mask*_reg", "u_link_mask.link_masked*_reg"]
-reason = "the 64 registers of the link mask are new sinks of existing clk and axi_clk leaves"
+except = ["link_mask*_reg", "u_link_mask.link_masked*_reg", "frame_last*_reg"]
+reason = "the 72 registers of the link mask are new sinks of existing clk and axi_clk leaves"
 
-# Targets of the ECO. The cone copy of the patch's synthesis is 313 logic
-# cells and 64 registers. Cells added: the copy, a tap buffer for each
+# Targets of the ECO. The cone copy of the patch's synthesis is 304 logic
+# cells and 72 registers. Cells added: the copy, a tap buffer for each
 # start net and scan link that it reads, and the repair of the new nets,
 # whose 32 copy outputs and 32 register outputs run up to 600 um and into
 # tile inputs that need hold buffers, at most three times the copy.
 [[goal]]
 figure = "cells_added"
-max = 1131
+max = 1128
 
 # Nets rerouted: the new nets and the start nets that gained or lost a pin
 [[goal]]

@@ -224,12 +224,27 @@ for name in copied:
                      else ["new", new_nets.setdefault(bits[0], f"link_mask_eco_net{len(new_nets)}")]])
     entries.append([f"link_mask_eco_{len(entries)}", cell["type"], pins])
 lines.append("set link_mask_cells " + tcl(entries))
+# Find the clock of a new register at its clock multiplexer
+def clock_of(name):
+    bit = cells[name]["connections"]["CLK"][0]
+    for step in range(40):
+        cell_name, pin = gate["driver"].get(bit, ("", ""))
+        if cell_name.startswith("u_clk_mux."):
+            return "clk"
+        if cell_name.startswith("u_axi_clk_mux."):
+            return "axi_clk"
+        if cell_name in ("", "PORT") or not cells[cell_name]["type"].startswith(("BUF", "INV")):
+            break
+        bit = cells[cell_name]["connections"]["A"][0]
+    sys.exit(f"cone: no clock multiplexer above {name}")
+
+
 flops = []
 for name in added:
     cell = cells[name]
     flops.append([name, cell["type"], reference(cell["connections"]["D"][0]),
                   ["new", new_nets.setdefault(cell["connections"]["QN"][0], f"link_mask_eco_net{len(new_nets)}")],
-                  "axi_clk" if "u_link_mask" not in name else "clk"])
+                  clock_of(name)])
 lines.append("set link_mask_flops " + tcl(flops))
 endpoints = []
 for name in changed:

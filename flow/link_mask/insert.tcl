@@ -336,7 +336,8 @@ proc nearest_sink {clock x y} {
 
 # Place the gates in the south strip under their tile pins, and the
 # registers beside a flop of their own clock: the link's copy near its
-# tile's pin, the register near the slave's read register of its bit
+# tile's pin, the frame mark over the middle of its tile, the register near
+# the slave's read register of its bit
 set target [dict create]
 set band_bottom [[[find_inst u_tile0] getBBox] yMax]
 set die [$block getDieArea]
@@ -366,6 +367,9 @@ foreach entry $flops {
     set link [expr {$bit % 4}]
     lassign [[[find_inst u_tile$tile] findITerm "cal_valid\[$link\]"] getAvgXY] found x y
     set y [expr {[$die yMax] - 5400}]
+  } elseif {[regexp {frame_last\[(\d+)\]} $name -> tile]} {
+    lassign [centre [find_inst u_tile$tile]] x y
+    set y [expr {[$die yMax] - 5400}]
   } elseif {[regexp {link_mask\[(\d+)\]} $name -> bit]} {
     lassign [centre [find_inst "s_axi_rdata\[$bit\]_reg"]] x y
   } else {
@@ -376,7 +380,9 @@ foreach entry $flops {
   dict set target [$flop getName] [centre $anchor]
 }
 
-# Place the logic at the mean of its connected pins, a few rounds
+# Place the logic at the mean of its loads, a few rounds, so that each cone
+# stands by the register or pin that it feeds and only its inputs run far.
+# A cell whose loads have no place yet takes the mean of all its pins.
 proc pin_place {iterm} {
   global target
   set inst [$iterm getInst]
@@ -393,9 +399,7 @@ set fixed [dict keys $target]
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $added {
     if {[lsearch -exact $fixed [$inst getName]] >= 0} continue
-    set sx 0.0
-    set sy 0.0
-    set count 0
+    set places {load {} any {}}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -403,12 +407,24 @@ for {set round 0} {$round < 30} {incr round} {
         if {[$other getInst] eq $inst} continue
         set place [pin_place $other]
         if {$place eq ""} continue
-        set sx [expr {$sx + [lindex $place 0]}]
-        set sy [expr {$sy + [lindex $place 1]}]
-        incr count
+        dict lappend places any $place
+        if {[$iterm isOutputSignal]} {
+          dict lappend places load $place
+        }
       }
     }
-    if {$count} {
+    set chosen [dict get $places load]
+    if {![llength $chosen]} {
+      set chosen [dict get $places any]
+    }
+    if {[llength $chosen]} {
+      set sx 0.0
+      set sy 0.0
+      foreach place $chosen {
+        set sx [expr {$sx + [lindex $place 0]}]
+        set sy [expr {$sy + [lindex $place 1]}]
+      }
+      set count [llength $chosen]
       set y [expr {max($sy / $count, $band_bottom + 1080)}]
       dict set target [$inst getName] [list [expr {round($sx / $count)}] [expr {round($y)}]]
     }
