@@ -17,6 +17,13 @@ LINK_MASK_HOLD_THREADS := 8
 LINK_MASK_FINAL_THREADS := 4
 LINK_MASK_VIEWS := $(TOP_ECO_VIEWS) TOP_DIR=$(LINK_MASK_DIR) LINK_MASK_DIR=$(LINK_MASK_DIR)
 
+# Global-route capacity kept back in the ECO's incremental routes: half of
+# the top's. With the top's own, 43 of about 1,200 nets of the ECO were
+# routed 220 um around through the south strip, since the band by the
+# slave has no spare capacity at that reserve; with half, none.
+LINK_MASK_LAYER_ADJUSTMENT := M2 0.25 M3 0.15 M4 0.1 M5 0.1 M6 0.1 M7 0.1
+export LINK_MASK_LAYER_ADJUSTMENT
+
 link_mask_openroad = env LINK_MASK_THREADS=$(1) TOP_BACK_THREADS=$(1) openroad -no_init -no_splash -exit -threads $(1)
 link_mask_run = @mkdir -p $(LINK_MASK_DIR)/logs; start=$$(date +%s); \
 	$(1) > $(LINK_MASK_DIR)/logs/$(2).log 2>&1 || { tail -30 $(LINK_MASK_DIR)/logs/$(2).log; exit 1; }; \
@@ -67,7 +74,7 @@ link-mask-place: $(LINK_MASK_DIR)/1_insert.odb
 
 $(LINK_MASK_DIR)/1_insert.stamp: $(LINK_MASK_DIR)/cone.stamp $(LINK_MASK_START_STAMP) FORCE
 	@$(STAMP) $@ $(LINK_MASK_DIR)/cone.stamp $(LINK_MASK_START_STAMP) flow/link_mask/insert.tcl $(TOP_BACK_COMMON) \
-		$(TOP_SDC) "LIBS=$(TOP_ECO_SLOW_LIBS) $(TOP_ECO_FAST_LIBS)" "LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)" \
+		$(TOP_SDC) "LIBS=$(TOP_ECO_SLOW_LIBS) $(TOP_ECO_FAST_LIBS)" "LAYER_ADJUSTMENT=$(LINK_MASK_LAYER_ADJUSTMENT)" \
 		"MARGIN=$(TOP_HOLD_ECO_MARGIN)"
 
 $(LINK_MASK_DIR)/1_insert.odb: $(LINK_MASK_DIR)/1_insert.stamp $(LINK_MASK_DIR)/eco_cells.tcl $(LINK_MASK_START_ODB) \
@@ -100,7 +107,7 @@ link-mask-hold: $(LINK_MASK_DIR)/5_6_hold.odb
 
 $(LINK_MASK_DIR)/5_6_hold.stamp: $(LINK_MASK_DIR)/3_extract.stamp FORCE
 	@$(STAMP) $@ $< flow/link_mask/hold.tcl "MARGIN=$(TOP_HOLD_ECO_MARGIN) $(TOP_HOLD_ECO_TILE_DERATE)" \
-		"END_ITER=$(TOP_DROUTE_END_ITER)" "LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)"
+		"END_ITER=$(TOP_DROUTE_END_ITER)" "LAYER_ADJUSTMENT=$(LINK_MASK_LAYER_ADJUSTMENT)"
 
 $(LINK_MASK_DIR)/5_6_hold.odb: $(LINK_MASK_DIR)/5_6_hold.stamp $(LINK_MASK_DIR)/3_extract.spef
 	$(call link_mask_run,$(LINK_MASK_VIEWS) LINK_MASK_SPEF=$(LINK_MASK_DIR)/3_extract.spef \

@@ -4,8 +4,10 @@ Release 1.1 function checks
 Run: ``make function-link-mask SIGNOFF_JOBS=6``, that is
 ``signoff run signoff/grs_top_link_mask.toml --only lock,design,bench,mutants,coverage -j 6``
 (signoff 1.6d), on the patched copy of the sources that
-``make link-mask-src`` writes from ``eco/``. Bench 55 s, coverage 66 s,
-mutants 359 s.
+``make link-mask-src`` writes from ``eco/`` at commit ef98371. At 4 jobs
+beside the top's route: bench 95 s, coverage 109 s, mutants 550 s. The run
+on the patch of commit 9e71f6c, before the frame marks got their own
+registers, gave the same verdicts and survivors.
 
 Result
 ------
@@ -14,13 +16,13 @@ Result
 
    PASS  lock         1 of 1 items passed, 0 s
    PASS  design       14 of 14 items passed, 6 s
-   PASS  bench        17 of 17 items passed, 55 s
-   PASS  coverage     3 of 3 items passed, 66 s
-   PASS  mutants      2 of 2 items passed, 359 s
+   PASS  bench        17 of 17 items passed, 95 s
+   PASS  coverage     3 of 3 items passed, 109 s
+   PASS  mutants      2 of 2 items passed, 550 s
    figures: bench_workload_start_ns=679 bench_workload_end_ns=1900 bench_tile_clusters_per_cycle=4
      bench_event_latency_cycles=15 bench_track_latency_cycles=2 bench_mask_events_checked=14
 
-Coverage is 99.297% of lines (565 of 569) and 98.895% of branches (179 of
+Coverage is 99.301% of lines (568 of 572) and 98.895% of branches (179 of
 181). Mutants: 29 of 30 caught over all modules (one more proved
 equivalent by signoff and replaced), 18 of 20 in control logic.
 

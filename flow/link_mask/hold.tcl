@@ -18,7 +18,7 @@ read_db $out/2_route.odb
 rename_nets_apart link_mask_hold
 set_asap7_rules
 set_routing_layers -signal M2-M7 -clock M5-M7
-foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENT) {
+foreach {layer adjustment} $::env(LINK_MASK_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]

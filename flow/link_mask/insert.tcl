@@ -20,7 +20,7 @@ read_top_corners {slow fast}
 read_db $::env(LINK_MASK_START_ODB)
 set_asap7_rules
 set_routing_layers -signal M2-M7 -clock M5-M7
-foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENT) {
+foreach {layer adjustment} $::env(LINK_MASK_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set db [ord::get_db]
@@ -641,6 +641,41 @@ dict for {name flag} $touched {
 global_route -end_incremental -congestion_report_file $reports/congestion_link_mask.rpt
 estimate_parasitics -global_routing
 report_stage insert_routed
+
+# Report the routed nets whose guides reach more than 20 um beyond their
+# pins' box, the sign of a detour around a full region
+proc span {xs ys} {
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set detours {}
+set guided 0
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set gxs {}
+  set gys {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend gxs [$box xMin] [$box xMax]
+    lappend gys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] < 2 || ![llength $gxs]} continue
+  incr guided
+  set extra [expr {([span $gxs $gys] - [span $xs $ys]) / double($dbu)}]
+  if {$extra > 20.0} {
+    lappend detours [list $extra $name]
+  }
+}
+puts "insert: $guided of [dict size $touched] nets with guides, [llength $detours] reach over 20 um beyond their pins"
+foreach entry [lrange [lsort -real -decreasing -index 0 $detours] 0 4] {
+  puts [format "insert:   %s, %.1f um beyond" [lindex $entry 1] [lindex $entry 0]]
+}
 
 # Restore the start cells' status
 foreach inst [$block getInsts] {
