@@ -57,14 +57,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
 }
 
-# Repair slew, then hold on the extracted wires, scan_en freed for the slew
-# repair as mode shift times the same pins
+# Repair slew, setup and hold on the extracted wires, scan_en freed for the
+# slew repair as mode shift times the same pins. In the first run of this
+# stage one new path, core_rst_n to s_axi_rdata[0], read -10.6 ps of setup
+# at SS on the extraction after the insertion's hold buffer.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10 \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+set held_moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+repair_timing -setup -setup_margin $setup_margin {*}$held_moves
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10 {*}$held_moves
 repair_shift_hold $hold_margin
 
 # Legalize the new cells around the locked rest
@@ -80,6 +83,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "link_mask_hold: [llength $changed] cells added or resized"
+report_stage link_mask_hold_repaired
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
