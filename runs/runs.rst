@@ -458,3 +458,24 @@ not give. Each record is in this folder under the name in the first column.
      - tile 0; top 0 router violations, 0 deck markers
      - tile 44,420 cells, top 23,389
      - SIGNOFF PASS at both levels, and ``--release`` PASS at both levels (release 1.0); every project check passes
+   * - ``mutants_link_mask``
+     - ef98371
+     - release 1.1 function checks on the patched sources
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench 17 of 17, coverage 99.30/98.90, mutants 29 of 30 and 18 of 20, three survivors equivalent
+   * - ``link_mask_eco``
+     - 580dc94
+     - release 1.1's ECO on a clean rebuild of e671e0f (which gave SIGNOFF PASS at both levels again), sign-off of ``grs_top_link_mask``
+     - top +11.0
+     - 0.0
+     - top +8.0 (shift), +10.5 (func)
+     - -
+     - 0 router violations, 0 deck markers
+     - 945 cells added, 0 removed, resized or moved
+     - SIGNOFF FAIL on ``electrical`` alone (3 gate inputs at up to 406 ps of slew against 320 ps), listed in ``signoff/pending``; project checks on the ECO's top pass
+

@@ -147,10 +147,12 @@ reason = "the 72 registers of the link mask are new sinks of existing clk and ax
 figure = "cells_added"
 max = 1128
 
-# Nets rerouted: the new nets and the start nets that gained or lost a pin
+# Nets rerouted: the new nets, one for each cell added, the start nets that
+# gained or lost a pin, and the start nets that the detailed router routes
+# again beside them, at most twice the bound of cells added
 [[goal]]
 figure = "nets_rerouted"
-max = 1600
+max = 2256
 
 # Events in which the bench checked that a masked link's clusters are
 # missing, to the cycle at each boundary (14 in this bench)

@@ -64,6 +64,47 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
+
+# repair_design leaves a load whose slew comes from a long wire rather than
+# from its driver: the copies' outputs cross their tile on M7 to the gates
+# in the south strip, and sign-off read up to 404 ps against 320 ps at SS
+# at three gates. Every new net's load still within 5% of its limit at SS
+# gets a strong buffer beside the net's driver, which then drives the wire.
+report_check_types -max_slew -max_count 200 -scenes slow > $reports/link_mask_hold_slew.rpt
+set file [open $reports/link_mask_hold_slew.rpt]
+set slew_pins [dict create]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> pin limit slew slack]} {
+    if {$slack < 0.05 * $limit} {
+      dict set slew_pins $pin [list $slew $limit]
+    }
+  }
+}
+close $file
+set dbu [$block getDbUnitsPerMicron]
+set slew_buffers 0
+dict for {pin figures} $slew_pins {
+  set sta_pin [get_pins -quiet $pin]
+  if {$sta_pin eq "" || [get_property $sta_pin direction] ne "input"} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $sta_pin]]
+  if {[$net isDoNotTouch]} {
+    puts "link_mask_hold: $pin slew [lindex $figures 0] ps on the held start net [$net getName], left as it is"
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name link_mask_slew$slew_buffers -net_name link_mask_slew${slew_buffers}_net
+  puts [format "link_mask_hold: %s slew %s ps, limit %s ps: buffer link_mask_slew%d beside its driver" $pin {*}$figures $slew_buffers]
+  incr slew_buffers
+}
+puts "link_mask_hold: $slew_buffers buffers beside the drivers of long wires"
 set_case_analysis 0 [get_ports scan_en]
 set held_moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 repair_timing -setup -setup_margin $setup_margin {*}$held_moves

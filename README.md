@@ -57,7 +57,8 @@ and `signoff_fdfbaa3`.
 
 ## Status
 
-Closed at this commit (figures of `signoff_fb7340b` unless named):
+Closed at this commit (figures of `signoff_fb7340b` unless named; release
+1.1's are under Releases):
 
 - The specification, interface and review table, with the proof of the seam
   queue's bounds, and the clock insertion limit derived from the trunk
@@ -134,6 +135,19 @@ Open, each with its figure:
 - At the top, sign-off's DRC deck ran on 227 of the die's 1,134 windows,
   and at the tile on 36 of 120; the other windows were not checked.
 - No check of the project is pending with the tool (no `tool:` row).
+- Release 1.1 (run `link_mask_eco`): `electrical` fails on three gate
+  inputs at up to 406 ps of slew against 320 ps at SS, the one row of
+  `signoff/pending`; two repairs were tried, the third is a larger
+  driver on each new net that crosses a tile. No whole `make signoff` of
+  release 1.1 has run, and its `--release` run has not run.
+- The ECO leaves 126 cells of release 1.0's cone of the 34 changed
+  registers in place without loads, since the frozen placement keeps
+  every start cell.
+- The goal on nets rerouted was first bounded at 1,600 without a routed
+  figure, missed at 1,601 in run `link_mask_eco`, and is now twice the
+  bound on cells added (2,256), with its reason.
+- Review row M9 (a transfer whose ready rose before the slave sees a core
+  reset) is documented and not covered by a test.
 
 ## Releases
 
@@ -144,7 +158,7 @@ the run's record, `runs/`, `doc/` and this file.
 | Release | Design commit | Record commit | Whole run | Verdicts |
 |---|---|---|---|---|
 | 1.0 | fb7340b | e671e0f | `signoff_fb7340b` | `grs_tile` and `grs_top` SIGNOFF PASS; `--release` SIGNOFF PASS at both (28 and 29 checks, `record` 19 of 19 each) |
-| 1.1 | not yet | not yet | not yet run | not signed off (see Release 1.1) |
+| 1.1 | not yet | not yet | not yet run whole | not signed off: `grs_top_link_mask` SIGNOFF FAIL on `electrical` alone in run `link_mask_eco` (see Release 1.1) |
 
 Release 1.0 is the design and flow of commit fb7340b. On the build of its
 whole run, `signoff run signoff/grs_tile.toml --release -j 4` and
@@ -173,6 +187,33 @@ on release 1.0's routed top:
 - `signoff/grs_top_link_mask.toml`, with the same locked limits, a
   `[frozen]` table whose start is release 1.0's final top, and its own
   goals.
+
+Release 1.1 is not signed off. Its ECO ran on the build of a clean
+`make signoff` of e671e0f (release 1.0's record commit), which again gave
+SIGNOFF PASS at `grs_tile` and `grs_top` with the figures of
+`runs/signoff.csv` unchanged; the ECO's stages, checks and sign-off were
+started by hand on that build (record `runs/link_mask_eco.rst`, flow of
+commit 580dc94 and its hold stage's slew step). No whole `make signoff`
+of release 1.1 has run yet. In that run:
+
+- `signoff run signoff/grs_top_link_mask.toml`: SIGNOFF FAIL on
+  `electrical` alone: three gates in the south strip read up to 406 ps of
+  slew against 320 ps at SS, where a `BUFx2` in the band drives the copy's
+  wire across its tile. Listed in `signoff/pending`. Every other check
+  passed, `frozen` among them (pins, pin order, outline, placement and
+  clock tree kept; 945 cells added, none removed, resized or moved), and
+  slack at every mode and corner (setup +11.0 ps at SS, hold +8.0 ps at
+  FF in mode shift).
+- The release 1.1 function checks (`make function-link-mask`): bench 17
+  of 17, coverage 99.30% of lines and 98.90% of branches, mutants 29 of 30
+  and 18 of 20, the three survivors equivalent (record
+  `runs/mutants_link_mask.rst`). The workload's figures equal release
+  1.0's.
+- The project checks on the ECO's top: `link-mask-own-checks` (VT share,
+  channels, clock insertion, four-state check of the patched RTL),
+  `link-mask-scan-sim`, `link-mask-ir-tiles` and `link-mask-handoff`
+  passed; see the record for flat timing.
+- `signoff run signoff/grs_top_link_mask.toml --release` has not run.
 
 ## Using the repository
 
