@@ -448,7 +448,7 @@ out and answered with OKAY.
 
 Release 1.1 is not yet signed off: its sign-off fails on the slew of three
 gates in the south strip, and every other check passes (run
-``link_mask_eco``). Its top meets setup by 11.0 ps at SS and hold by
+``link_mask_eco``). Its top meets setup by 10.3 ps at SS and hold by
 8.0 ps at FF, its clock reaches the latest tile register at 559.1 ps, and
 every tile instance stays within the IR limit (worst ``u_tile3`` VDD
 17.92 mV) on that run's database.

@@ -96,8 +96,9 @@ extraction.
 Sign-off, run A
 ---------------
 
-``signoff run signoff/grs_top_link_mask.toml -j 12 --record`` on that
-database: SIGNOFF FAIL, 27 passed, failed electrical and goals::
+``signoff run signoff/grs_top_link_mask.toml -j 12 --record`` on the
+database of the first hold stage: SIGNOFF FAIL, 27 passed, failed
+electrical and goals::
 
    FAIL  electrical   7 of 13 items passed
          slew/func/SS 3 pins over; worst link_mask_eco_0/A 0.4043 ns (at most 0.32),
@@ -146,6 +147,46 @@ to ``link_mask_eco_20``). The next attempt is a larger driver for every
 new net that crosses a tile, chosen from the sign-off's own slew figures
 on the final extraction. The item stands in ``signoff/pending``.
 
+Run B, ``signoff run signoff/grs_top_link_mask.toml -j 12 --record``:
+SIGNOFF FAIL, 28 passed, failed electrical alone (the three pins above);
+drc passed in 1,641 s, goals 7 of 7. ``runs/signoff.csv`` holds its
+figures under ``grs_top_link_mask``. Frozen figures: 982 cells added, 0
+removed, 0 resized, 0 moved, 1,635 nets rerouted.
+
+.. list-table:: Worst slack (ps), release 1.0's top against the ECO's
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0 (rebuild of e671e0f)
+     - Release 1.1, run B
+   * - setup, func, SS
+     - +16.1
+     - +10.3
+   * - hold, func, SS
+     - +46.2
+     - +45.0
+   * - setup, func, FF
+     - +226.2
+     - +223.4
+   * - hold, func, FF
+     - +10.7
+     - +10.5
+   * - setup, shift, SS
+     - +5,695.6
+     - +5,643.4
+   * - hold, shift, SS
+     - +46.2
+     - +45.0
+   * - setup, shift, FF
+     - +6,262.2
+     - +6,215.6
+   * - hold, shift, FF
+     - +9.1
+     - +8.0
+
+The worst setup path is ``scan_in[8]`` into tile 0 in both; the ECO's
+routes beside it cost it 5.8 ps.
+
 The project checks on run B's database (``build/link_mask/checks/``):
 
 - ``link-mask-own-checks``: SLVT 425 of 24,371 cells (1.74%, limit 32%),
@@ -156,6 +197,10 @@ The project checks on run B's database (``build/link_mask/checks/``):
 - ``link-mask-ir-tiles``: 16 of 16 instance rails pass, worst ``u_tile3``
   VDD 17.92 mV (2.56%).
 - ``link-mask-handoff``: every view of the ECO's top.
+- ``link-mask-flat-timing``, after the sign-off: 4 of 4 runs and the
+  table of the tile's views pass; worst setup +22.5 ps at SS
+  (``top_to_tile``, mode func), worst hold +0.1 ps at FF (top, mode shift;
+  +1.3 ps in release 1.0's run ``signoff_fb7340b``).
 
 Chain lengths, 0 to 15: 3,204, 3,212, 3,199, 3,211, 3,208, 3,203, 3,218,
 3,224, 3,204, 3,210, 3,202, 3,209, 3,210, 3,199, 3,213, 3,212.

@@ -471,11 +471,11 @@ not give. Each record is in this folder under the name in the first column.
    * - ``link_mask_eco``
      - 580dc94
      - release 1.1's ECO on a clean rebuild of e671e0f (which gave SIGNOFF PASS at both levels again), sign-off of ``grs_top_link_mask``
-     - top +11.0
+     - top +10.3
      - 0.0
      - top +8.0 (shift), +10.5 (func)
      - -
      - 0 router violations, 0 deck markers
-     - 945 cells added, 0 removed, resized or moved
+     - 982 cells added, 0 removed, resized or moved
      - SIGNOFF FAIL on ``electrical`` alone (3 gate inputs at up to 406 ps of slew against 320 ps), listed in ``signoff/pending``; project checks on the ECO's top pass
 

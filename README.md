@@ -200,10 +200,10 @@ of release 1.1 has run yet. In that run:
   `electrical` alone: three gates in the south strip read up to 406 ps of
   slew against 320 ps at SS, where a `BUFx2` in the band drives the copy's
   wire across its tile. Listed in `signoff/pending`. Every other check
-  passed, `frozen` among them (pins, pin order, outline, placement and
-  clock tree kept; 945 cells added, none removed, resized or moved), and
-  slack at every mode and corner (setup +11.0 ps at SS, hold +8.0 ps at
-  FF in mode shift).
+  passed, 28 in all, `frozen` among them (pins, pin order, outline,
+  placement and clock tree kept; 982 cells added, none removed, resized or
+  moved), and slack at every mode and corner (setup +10.3 ps at SS, hold
+  +8.0 ps at FF in mode shift, against +16.1 and +9.1 ps in release 1.0).
 - The release 1.1 function checks (`make function-link-mask`): bench 17
   of 17, coverage 99.30% of lines and 98.90% of branches, mutants 29 of 30
   and 18 of 20, the three survivors equivalent (record
@@ -211,8 +211,9 @@ of release 1.1 has run yet. In that run:
   1.0's.
 - The project checks on the ECO's top: `link-mask-own-checks` (VT share,
   channels, clock insertion, four-state check of the patched RTL),
-  `link-mask-scan-sim`, `link-mask-ir-tiles` and `link-mask-handoff`
-  passed; see the record for flat timing.
+  `link-mask-scan-sim` (16 chains of 3,199 to 3,224 flops),
+  `link-mask-ir-tiles`, `link-mask-handoff` and `link-mask-flat-timing`
+  (worst setup +22.5 ps at SS, hold +0.1 ps at FF) passed.
 - `signoff run signoff/grs_top_link_mask.toml --release` has not run.
 
 ## Using the repository
