@@ -29,7 +29,8 @@ link_mask_run = @mkdir -p $(LINK_MASK_DIR)/logs; start=$$(date +%s); \
 	$(1) > $(LINK_MASK_DIR)/logs/$(2).log 2>&1 || { tail -30 $(LINK_MASK_DIR)/logs/$(2).log; exit 1; }; \
 	echo "$(2): $$(( $$(date +%s) - start )) s, log $(LINK_MASK_DIR)/logs/$(2).log"
 
-.PHONY: link-mask-src link-mask-synth link-mask-cone link-mask-place link-mask-route link-mask-final
+.PHONY: link-mask-src link-mask-synth link-mask-cone link-mask-place link-mask-route link-mask-hold link-mask-slew \
+	link-mask-final
 
 # Patched copy of the sources
 link-mask-src: $(LINK_MASK_DIR)/src.done
@@ -103,16 +104,38 @@ $(LINK_MASK_DIR)/3_extract.spef: $(LINK_MASK_DIR)/3_extract.stamp $(LINK_MASK_DI
 		EXTRACT_SPEF=$@ $(call link_mask_openroad,$(LINK_MASK_EXTRACT_THREADS)) flow/common/extract.tcl,3_extract)
 
 # Hold and slew of the new nets on the extraction
-link-mask-hold: $(LINK_MASK_DIR)/5_6_hold.odb
+link-mask-hold: $(LINK_MASK_DIR)/5_5_hold.odb
 
-$(LINK_MASK_DIR)/5_6_hold.stamp: $(LINK_MASK_DIR)/3_extract.stamp FORCE
+$(LINK_MASK_DIR)/5_5_hold.stamp: $(LINK_MASK_DIR)/3_extract.stamp FORCE
 	@$(STAMP) $@ $< flow/link_mask/hold.tcl "MARGIN=$(TOP_HOLD_ECO_MARGIN) $(TOP_HOLD_ECO_TILE_DERATE)" \
 		"END_ITER=$(TOP_DROUTE_END_ITER)" "LAYER_ADJUSTMENT=$(LINK_MASK_LAYER_ADJUSTMENT)"
 
-$(LINK_MASK_DIR)/5_6_hold.odb: $(LINK_MASK_DIR)/5_6_hold.stamp $(LINK_MASK_DIR)/3_extract.spef
+$(LINK_MASK_DIR)/5_5_hold.odb: $(LINK_MASK_DIR)/5_5_hold.stamp $(LINK_MASK_DIR)/3_extract.spef
 	$(call link_mask_run,$(LINK_MASK_VIEWS) LINK_MASK_SPEF=$(LINK_MASK_DIR)/3_extract.spef \
-		$(call link_mask_openroad,$(LINK_MASK_HOLD_THREADS)) flow/link_mask/hold.tcl,5_6_hold)
-	@grep -E "^link_mask_hold" $(LINK_MASK_DIR)/logs/5_6_hold.log | tail -12
+		$(call link_mask_openroad,$(LINK_MASK_HOLD_THREADS)) flow/link_mask/hold.tcl,5_5_hold)
+	@grep -E "^link_mask_hold" $(LINK_MASK_DIR)/logs/5_5_hold.log | tail -12
+
+# Extraction of the hold stage's routes, in a session of its own
+$(LINK_MASK_DIR)/5_5_extract.stamp: $(LINK_MASK_DIR)/5_5_hold.stamp FORCE
+	@$(STAMP) $@ $< flow/common/extract.tcl flow/common/net_names.tcl $(ASAP7)/rcx_patterns.rules
+
+$(LINK_MASK_DIR)/5_5_extract.spef: $(LINK_MASK_DIR)/5_5_extract.stamp $(LINK_MASK_DIR)/5_5_hold.odb
+	$(call link_mask_run,env EXTRACT_THREADS=$(LINK_MASK_EXTRACT_THREADS) EXTRACT_ODB=$(LINK_MASK_DIR)/5_5_hold.odb \
+		EXTRACT_SPEF=$@ $(call link_mask_openroad,$(LINK_MASK_EXTRACT_THREADS)) flow/common/extract.tcl,5_5_extract)
+
+# Repeaters on the new nets whose routed wires run long, judged on that
+# extraction. The stage writes 5_6_hold.odb, the database that the top's
+# final stage reads.
+link-mask-slew: $(LINK_MASK_DIR)/5_6_hold.odb
+
+$(LINK_MASK_DIR)/5_6_hold.stamp: $(LINK_MASK_DIR)/5_5_extract.stamp FORCE
+	@$(STAMP) $@ $< flow/link_mask/slew.tcl "DERATE=$(TOP_HOLD_ECO_TILE_DERATE)" \
+		"END_ITER=$(TOP_DROUTE_END_ITER)" "LAYER_ADJUSTMENT=$(LINK_MASK_LAYER_ADJUSTMENT)"
+
+$(LINK_MASK_DIR)/5_6_hold.odb: $(LINK_MASK_DIR)/5_6_hold.stamp $(LINK_MASK_DIR)/5_5_extract.spef
+	$(call link_mask_run,$(LINK_MASK_VIEWS) LINK_MASK_SPEF=$(LINK_MASK_DIR)/5_5_extract.spef \
+		$(call link_mask_openroad,$(LINK_MASK_HOLD_THREADS)) flow/link_mask/slew.tcl,5_6_slew)
+	@grep -E "^link_mask_slew" $(LINK_MASK_DIR)/logs/5_6_slew.log | grep -v " placed at " | tail -20
 
 # Final database, netlist, parasitics and GDS, by the top's own final stage
 link-mask-final: $(LINK_MASK_DIR)/6_final.gds

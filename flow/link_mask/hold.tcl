@@ -172,4 +172,4 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 check_placement -verbose
 global_connect
 report_design_area
-write_db $out/5_6_hold.odb
+write_db $out/5_5_hold.odb

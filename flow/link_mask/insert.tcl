@@ -58,6 +58,9 @@ foreach net [$block getNets] {
   dict set start_nets [$net getName] 1
 }
 puts "insert: [dict size $before] start instances, [dict size $start_nets] nets"
+set file [open $out/start_nets.txt w]
+puts $file [join [lsort [dict keys $start_nets]] "\n"]
+close $file
 global_route -start_incremental
 
 # Resolve every reference to a net before anything is rewired

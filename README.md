@@ -231,7 +231,7 @@ command, which is the project's sign-off. Nothing else is installed.
 | `make units` | the unit benches of the tile and top units |
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-views` | the tile's stages, in `build/grs_tile/` (`tile-route` includes the slew ECO and fill); `tile-grt-views` writes timing views from global routing, so that the top can start before the tile is routed |
 | `make top-place top-cts top-grt top-retime top-route top-route-fix top-eco top-hold-eco top-final` | the top's stages, in `build/grs_top/`: placement, trees and global routing on the tile's views from global routing (`TOP_TILE_DIR`, by default `build/grs_tile/grt_views`), then re-timing, the detailed route, the route fix, the threshold-voltage ECO, the hold ECO with its incremental route in two passes (the second on the extraction of the first), and the final stage on the tile's final views (`TOP_ECO_TILE_DIR`, by default `build/grs_tile`) |
-| `make link-mask-src`, `link-mask-synth`, `link-mask-cone`, `link-mask-place`, `link-mask-route`, `link-mask-hold`, `link-mask-final` | release 1.1's ECO, in `build/link_mask/`: the patched copy of the sources, its synthesis, the changed registers and their cones, the insertion with placement, clock leaves, scan and repair on global-route estimates, the detailed route and fill, the hold pass on the extraction, and the final database, netlist, parasitics and GDS |
+| `make link-mask-src`, `link-mask-synth`, `link-mask-cone`, `link-mask-place`, `link-mask-route`, `link-mask-hold`, `link-mask-slew`, `link-mask-final` | release 1.1's ECO, in `build/link_mask/`: the patched copy of the sources, its synthesis, the changed registers and their cones, the insertion with placement, clock leaves, scan and repair on global-route estimates, the detailed route and fill, the hold pass on the extraction, repeaters on the new nets whose routed wires run long, judged on the hold pass's extraction, and the final database, netlist, parasitics and GDS |
 | `make function-link-mask`, `signoff-link-mask`, `link-mask-flat-timing`, `link-mask-own-checks`, `link-mask-scan-sim`, `link-mask-ir-tiles`, `link-mask-handoff` | release 1.1's function checks (in `make test`), its sign-off, and the project checks and hand-off views on the ECO's top |
 | `make handoff`, `views` | every hand-off view of both levels into `build/handoff/`, and the tile's LEF and Liberty with their head lines into `views/` |
 | `make xcheck`, `check-vt-tile`, `check-vt-top`, `check-utilization`, `check-channels`, `check-clock-insertion`, `scan-sim-tile`, `scan-sim-top`, `ir-tiles`, `flat-timing` | the project's own checks of what `signoff` does not measure (see the implementation notes, Project checks); `own-checks-bad`, `scan-sim-bad`, `scan-sim-top-bad`, `ir-tiles-bad`, `check-clock-insertion-bad` and `flat-timing-bad` show each of them failing on a damaged input |
