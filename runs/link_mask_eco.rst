@@ -205,6 +205,68 @@ The project checks on run B's database (``build/link_mask/checks/``):
 Chain lengths, 0 to 15: 3,204, 3,212, 3,199, 3,211, 3,208, 3,203, 3,218,
 3,224, 3,204, 3,210, 3,202, 3,209, 3,210, 3,199, 3,213, 3,212.
 
+Run C: repeaters on the routed wires
+------------------------------------
+
+The third attempt looked at the three nets' routes, not their drivers.
+The tiles cover M1 to M6 from y = 4.3 to 77.8 um, so a new net from the
+band to the south strip goes over a tile on M7 or round it. The three ran
+round: ``net27200`` from ``wire27200`` at (1,169.9, 78.7) along the band on
+M2 to the channel between tiles 6 and 7, down it on M3 from y = 78.7 to
+3.7 um at x = 1,102.4 um, and back along the strip to
+``link_mask_eco_0/A`` at (1,179.6, 1.5), about 220 um with 32.3 fF of wire.
+On the sign-off's SS parasitics the ``BUFx2`` put out 161 ps and the wire
+took the slew to 376 ps (fall) and 406 ps (rise). ``repair_design``
+estimates the same net as a 87 um Steiner tree across the tile, which is
+why neither repair on the hold stage's session saw it; a larger driver
+alone leaves the wire's own share (about 340 ps).
+
+The ECO gained a stage after the hold pass (``flow/link_mask/slew.tcl``,
+commit 6d4f11e): the hold pass's database (now ``5_5_hold.odb``) is
+extracted in a session of its own, and every load on a new net whose
+slew at SS is over 85% of its limit and which stands 20 um or more from
+its driver gets a ``BUFx6f_ASAP7_75t_R``: at the tiles' mid-height in the
+channel that its routed wire runs down, or half-way between driver and
+load. Start nets are not touched, the new cells are legalized with every
+other cell locked, their nets are routed again and the stage writes
+``5_6_hold.odb``, which the top's final stage reads. Two first tries of
+the stage were stopped before routing: one chose the later repeaters on
+timing that the earlier insertions had left without parasitics, and one
+read only the 5,000 worst pins by slack, which the tiles' pins (30 ps
+limit) filled before the copies' gates.
+
+On the build of run B::
+
+   link_mask_slew: 67547 pins listed, 123 within 15% of their limit at SS
+   link_mask_slew: link_mask_eco_0/A slew 406.0 ps, limit 320.0 ps, net net27200:
+     link_mask_repeat0 channel at (1102.4, 41.0)
+   ... 12 repeaters: 11 in the channels at y = 41 um, one in the band
+   link_mask_slew: u_tile7/cal_valid[2] slew 27.3 ps, limit 30.0 ps, 3.2 um from its driver:
+     left as it is
+   link_mask_slew: 24 nets to route again
+   link_mask_slew: 0 violations after detailed routing
+
+The stage took about 19 minutes at 12 threads, 16:53 of it the detailed
+route. Then the final stage, the GDS, and ``signoff run
+signoff/grs_top_link_mask.toml -j 4`` on that database (its own
+``--out``, beside the start of the whole run ``signoff_6d4f11e``, 4,540 s
+of it DRC): SIGNOFF PASS, 30 passed; not applicable: lock, antenna,
+rebuilt, faults::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        7 of 7 items passed    cells_added 994 (at most 1128),
+                                             nets_rerouted 1655 (at most 2256),
+                                             bench_mask_events_checked 14 (at least 14)
+   PASS  slack        30 of 30 items passed  setup/func/SS +10.6 ps, hold/shift/FF +8.0 ps
+   PASS  drc          3 of 3 items passed
+
+The worst slew of the die is again release 1.0's, at a tile's seam input
+(28.5 ps against the view's 30 ps at SS). The worst of the 32 copy gates
+reads 280.8 ps on the final stage's own extraction (``link_mask_eco_27/B``,
+12% under the limit), against 406.0 ps before. The electrical row is gone
+from ``signoff/pending``.
+
 Release 1.0's rebuild
 ---------------------
 
