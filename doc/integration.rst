@@ -446,12 +446,12 @@ Two rules are new for the chip:
 A write to ``0x0010`` that release 1.0 answered with SLVERR is now carried
 out and answered with OKAY.
 
-Release 1.1 is not yet signed off: its sign-off fails on the slew of three
-gates in the south strip, and every other check passes (run
-``link_mask_eco``). Its top meets setup by 10.3 ps at SS and hold by
-8.0 ps at FF, its clock reaches the latest tile register at 559.1 ps, and
+In the whole run ``signoff_6d4f11e`` release 1.1's top got SIGNOFF PASS
+and passed ``--release``; it meets setup by 10.6 ps at SS and hold by
+8.0 ps at FF, its clock reaches the latest tile register at 559.0 ps, and
 every tile instance stays within the IR limit (worst ``u_tile3`` VDD
-17.92 mV) on that run's database.
+17.92 mV). Flat timing of that top misses hold by 0.1 ps at two scan
+enable pins in mode shift at FF, so release 1.1 is not complete yet.
 
 Open items
 ----------

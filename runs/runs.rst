@@ -479,3 +479,23 @@ not give. Each record is in this folder under the name in the first column.
      - 982 cells added, 0 removed, resized or moved
      - SIGNOFF FAIL on ``electrical`` alone (3 gate inputs at up to 406 ps of slew against 320 ps), listed in ``signoff/pending``; project checks on the ECO's top pass
 
+   * - ``link_mask_eco`` (run C)
+     - 6d4f11e
+     - the repeater stage on run B's build, then sign-off of ``grs_top_link_mask`` (``-j 4``)
+     - top +10.6
+     - 0.0
+     - top +8.0 (shift), +10.6 (func)
+     - -
+     - 0 router violations, 0 deck markers
+     - 994 cells added, 0 removed, resized or moved
+     - SIGNOFF PASS (30 checks)
+   * - ``signoff_6d4f11e``
+     - 6d4f11e
+     - whole ``make signoff`` of release 1.0 and the link mask ECO from a clean clone, 3 h 55 min
+     - tile +32.0, top +16.1, ECO +10.6
+     - 0.0
+     - tile +6.1, top +9.1, ECO +8.0 (shift)
+     - -
+     - 0 router violations, 0 deck markers at each
+     - ECO: 994 cells added, 0 removed, resized or moved; 1,655 nets rerouted
+     - SIGNOFF PASS at all three, ``--release`` PASS on ``grs_top_link_mask``; flat timing on the ECO's top FAIL (hold -0.1 ps, 2 SE pins, shift FF)

@@ -39,15 +39,15 @@ grs_top_link_mask,bench_tile_clusters_per_cycle,4
 grs_top_link_mask,bench_track_latency_cycles,2
 grs_top_link_mask,bench_workload_end_ns,1900
 grs_top_link_mask,bench_workload_start_ns,679
-grs_top_link_mask,cell_area_um2,2803.44
+grs_top_link_mask,cell_area_um2,2805.19
 grs_top_link_mask,core_area_um2,109784
 grs_top_link_mask,die_area_um2,112495
 grs_top_link_mask,excepted_endpoints,0
 grs_top_link_mask,exceptions,3
-grs_top_link_mask,hold_slack_ns,0.007983
+grs_top_link_mask,hold_slack_ns,0.00798
 grs_top_link_mask,period_ns,0.941176
-grs_top_link_mask,power_mw,151.838
-grs_top_link_mask,setup_slack_ns,0.010334
+grs_top_link_mask,power_mw,151.839
+grs_top_link_mask,setup_slack_ns,0.010645
 grs_top_link_mask,synth_cells,5303
 grs_top_link_mask,timed_endpoints,25280
-grs_top_link_mask,wire_length_um,374350
+grs_top_link_mask,wire_length_um,374347

@@ -135,17 +135,18 @@ Open, each with its figure:
 - At the top, sign-off's DRC deck ran on 227 of the die's 1,134 windows,
   and at the tile on 36 of 120; the other windows were not checked.
 - No check of the project is pending with the tool (no `tool:` row).
-- Release 1.1 (run `link_mask_eco`): `electrical` fails on three gate
-  inputs at up to 406 ps of slew against 320 ps at SS, the one row of
-  `signoff/pending`; two repairs were tried, the third is a larger
-  driver on each new net that crosses a tile. No whole `make signoff` of
-  release 1.1 has run, and its `--release` run has not run.
+- Release 1.1 (whole run `signoff_6d4f11e`, 3 h 55 min): SIGNOFF PASS at
+  `grs_tile`, `grs_top` and `grs_top_link_mask`, and `--release` on
+  `grs_top_link_mask` passed on its build; every project check on both
+  tops passed except flat timing on the ECO's top, which misses hold by
+  0.1 ps at two SE pins in mode shift at FF (sign-off reads +8.0 ps on the
+  same path). So release 1.1 is not yet complete. The repeater stage of
+  the next commit also buffers those SE pins (8 pins under 15 ps on one
+  net, one `BUFx2`); tried on run C's build only, and no whole run of it
+  has been made.
 - The ECO leaves 126 cells of release 1.0's cone of the 34 changed
   registers in place without loads, since the frozen placement keeps
   every start cell.
-- The goal on nets rerouted was first bounded at 1,600 without a routed
-  figure, missed at 1,601 in run `link_mask_eco`, and is now twice the
-  bound on cells added (2,256), with its reason.
 - Review row M9 (a transfer whose ready rose before the slave sees a core
   reset) is documented and not covered by a test.
 
@@ -158,7 +159,7 @@ the run's record, `runs/`, `doc/` and this file.
 | Release | Design commit | Record commit | Whole run | Verdicts |
 |---|---|---|---|---|
 | 1.0 | fb7340b | e671e0f | `signoff_fb7340b` | `grs_tile` and `grs_top` SIGNOFF PASS; `--release` SIGNOFF PASS at both (28 and 29 checks, `record` 19 of 19 each) |
-| 1.1 | not yet | not yet | not yet run whole | not signed off: `grs_top_link_mask` SIGNOFF FAIL on `electrical` alone in run `link_mask_eco` (see Release 1.1) |
+| 1.1 | 6d4f11e (run), not final | this record | `signoff_6d4f11e` | `grs_tile`, `grs_top`, `grs_top_link_mask` SIGNOFF PASS; `--release` SIGNOFF PASS on `grs_top_link_mask` (30 checks, `record` 20 of 20); flat timing on the ECO's top fails by 0.1 ps, so 1.1 is not complete |
 
 Release 1.0 is the design and flow of commit fb7340b. On the build of its
 whole run, `signoff run signoff/grs_tile.toml --release -j 4` and
@@ -188,33 +189,31 @@ on release 1.0's routed top:
   `[frozen]` table whose start is release 1.0's final top, and its own
   goals.
 
-Release 1.1 is not signed off. Its ECO ran on the build of a clean
-`make signoff` of e671e0f (release 1.0's record commit), which again gave
-SIGNOFF PASS at `grs_tile` and `grs_top` with the figures of
-`runs/signoff.csv` unchanged; the ECO's stages, checks and sign-off were
-started by hand on that build (record `runs/link_mask_eco.rst`, flow of
-commit 580dc94 and its hold stage's slew step). No whole `make signoff`
-of release 1.1 has run yet. In that run:
+Release 1.1 is not complete. The whole run `signoff_6d4f11e` (record
+`runs/signoff_6d4f11e.rst`) built release 1.0 and the ECO from a clean
+clone of 6d4f11e in 3 h 55 min:
 
-- `signoff run signoff/grs_top_link_mask.toml`: SIGNOFF FAIL on
-  `electrical` alone: three gates in the south strip read up to 406 ps of
-  slew against 320 ps at SS, where a `BUFx2` in the band drives the copy's
-  wire across its tile. Listed in `signoff/pending`. Every other check
-  passed, 28 in all, `frozen` among them (pins, pin order, outline,
-  placement and clock tree kept; 982 cells added, none removed, resized or
-  moved), and slack at every mode and corner (setup +10.3 ps at SS, hold
-  +8.0 ps at FF in mode shift, against +16.1 and +9.1 ps in release 1.0).
-- The release 1.1 function checks (`make function-link-mask`): bench 17
-  of 17, coverage 99.30% of lines and 98.90% of branches, mutants 29 of 30
-  and 18 of 20, the three survivors equivalent (record
+- SIGNOFF PASS at `grs_tile` (27 checks), `grs_top` (28) and
+  `grs_top_link_mask` (29); `runs/signoff.csv` unchanged for the tile and
+  the top. `frozen`: pins, pin order, outline, placement and clock tree
+  kept; 994 cells added, none removed, resized or moved; 1,655 nets
+  rerouted. Slack: setup +10.6 ps at SS, hold +8.0 ps at FF (release 1.0
+  +16.1 and +9.1 ps).
+- `signoff run signoff/grs_top_link_mask.toml --release` on that build:
+  SIGNOFF PASS, 30 checks, `record` 20 of 20.
+- Project checks on the ECO's top: VT share, channels, clock insertion
+  (559.0 ps), four-state check, scan shift (16 chains of 3,199 to 3,224
+  flops), ir-tiles (worst 17.92 mV) and hand-off passed; flat timing
+  failed: hold -0.1 ps at two SE pins in mode shift at FF.
+- Release 1.1 function checks (`make function-link-mask`): bench 17 of
+  17, coverage 99.30% and 98.90%, mutants 29 of 30 and 18 of 20 (record
   `runs/mutants_link_mask.rst`). The workload's figures equal release
   1.0's.
-- The project checks on the ECO's top: `link-mask-own-checks` (VT share,
-  channels, clock insertion, four-state check of the patched RTL),
-  `link-mask-scan-sim` (16 chains of 3,199 to 3,224 flops),
-  `link-mask-ir-tiles`, `link-mask-handoff` and `link-mask-flat-timing`
-  (worst setup +22.5 ps at SS, hold +0.1 ps at FF) passed.
-- `signoff run signoff/grs_top_link_mask.toml --release` has not run.
+
+The electrical miss of the first runs (three gates at up to 406 ps of
+slew) was closed by the repeater stage (`make link-mask-slew`, record
+`runs/link_mask_eco.rst`, run C). The commit after the run adds the SE
+buffers to that stage; they have run on run C's build only.
 
 ## Using the repository
 
