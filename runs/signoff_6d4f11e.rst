@@ -118,3 +118,15 @@ on the same leaves) and the data 0.5 ps earlier. Sign-off reads the same
 path at +8.0 ps; the hold stage's session read it at +9.7 ps, under its
 10 ps margin, but holds the start's nets, so it made no repair there.
 The table of the tile's views passed.
+
+One repair was tried after the run, on run C's build of ``link_mask_eco``
+and not committed: the repeater stage, with ``scan_en`` freed and launched
+as ``repair_shift_hold`` launches it, put one ``BUFx2_ASAP7_75t_R`` in front
+of the 8 SE pins of ``net24160`` whose hold at FF read under 15 ps
+(``issue_write_reg`` and ``east_return_band_rdata[0]_reg`` at +9.7 ps).
+Flat timing in mode shift at FF on that database (``make flat-timing``
+with ``FLAT_MODES=shift FLAT_CORNERS=fast``) still failed: with 8 fewer
+loads ``hold24160`` drove the branch's other pins 0.9 ps earlier, and
+``u_cfg_fanout.west_band_wdata[15]_reg/SE`` missed hold by 0.1 ps. A delay
+ahead of the branch's driver, which moves every pin of the branch, is the
+next attempt.

@@ -140,10 +140,11 @@ Open, each with its figure:
   `grs_top_link_mask` passed on its build; every project check on both
   tops passed except flat timing on the ECO's top, which misses hold by
   0.1 ps at two SE pins in mode shift at FF (sign-off reads +8.0 ps on the
-  same path). So release 1.1 is not yet complete. The repeater stage of
-  the next commit also buffers those SE pins (8 pins under 15 ps on one
-  net, one `BUFx2`); tried on run C's build only, and no whole run of it
-  has been made.
+  same path). So release 1.1 is not yet complete. One repair was tried
+  on run C's build and not committed: a `BUFx2` in front of the 8 SE pins
+  of that `scan_en` branch under 15 ps in the repeater stage's session;
+  the branch's other pins then arrived 0.9 ps earlier and one missed by
+  0.1 ps in flat timing. Next: delay the whole branch ahead of its driver.
 - The ECO leaves 126 cells of release 1.0's cone of the 34 changed
   registers in place without loads, since the frozen placement keeps
   every start cell.
@@ -212,8 +213,7 @@ clone of 6d4f11e in 3 h 55 min:
 
 The electrical miss of the first runs (three gates at up to 406 ps of
 slew) was closed by the repeater stage (`make link-mask-slew`, record
-`runs/link_mask_eco.rst`, run C). The commit after the run adds the SE
-buffers to that stage; they have run on run C's build only.
+`runs/link_mask_eco.rst`, run C).
 
 ## Using the repository
 
