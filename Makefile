@@ -17,12 +17,11 @@ include flow/scan_sim.mk
 include flow/flat_timing.mk
 include flow/ir_check.mk
 include flow/handoff.mk
-include flow/link_mask.mk
 
 SIGNOFF_JOBS ?= 8
 CI_OUT := build/ci
 
-.PHONY: test bench units function-top function-tile function-link-mask early own-ci signoff tile-layout signoff-tile top-layout signoff-top
+.PHONY: test bench units function-top function-tile early own-ci signoff tile-layout signoff-tile top-layout signoff-top
 
 # Testbench alone, in Verilator
 bench:
@@ -41,11 +40,6 @@ function-top:
 
 function-tile:
 	signoff run signoff/grs_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function_tile
-
-# The same checks of release 1.1 on the patched copy of the sources
-function-link-mask: link-mask-src
-	signoff run signoff/grs_top_link_mask.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
-		--out $(CI_OUT)/function_link_mask
 
 # Early constraint checks of both levels; CI stops the tile at global
 # placement, whose legalized copy tile-ci writes
@@ -70,13 +64,12 @@ own-ci: $(CI_SCAN_NETLIST)
 # routed layout. The function checks run beside the tile's flow, each with
 # its own output, and every step must pass for the summary line.
 CI_FUNCTION_JOBS := 6
-TEST_STEPS := function-top function-tile tile-ci early own-ci function-link-mask
+TEST_STEPS := function-top function-tile tile-ci early own-ci
 
 test:
 	@$(MAKE) --no-print-directory -j 4 --output-sync=target function-top function-tile tile-ci top-synth \
 		SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
-	@$(MAKE) --no-print-directory -j 3 --output-sync=target early own-ci function-link-mask \
-		SIGNOFF_JOBS=$(CI_FUNCTION_JOBS)
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target early own-ci
 	@echo "test: $(words $(TEST_STEPS)) passed, 0 failed"
 
 # Sign-off: both levels from the RTL to GDS, the signoff command on each,

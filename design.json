@@ -19,6 +19,7 @@
     "rtl/top/grs_seam_ring.sv",
     "rtl/top/grs_axi_slave.sv",
     "rtl/top/grs_cfg_fanout.sv",
+    "rtl/top/grs_link_mask.sv",
     "rtl/top/grs_top.sv"
   ],
   "inc": [],

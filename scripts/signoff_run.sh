@@ -51,7 +51,7 @@ rm -f "$run_dir"/*.passed "$run_dir"/*.failed
 # Tile to global route with its early views, beside the top's synthesis
 step tile-grt -- tile-grt tile-grt-views &
 tile_grt=$!
-step top-synth -- top-synth link-mask-synth &
+step top-synth -- top-synth &
 wait $tile_grt
 wait
 
@@ -70,12 +70,10 @@ wait $top_grt
 step top-layout tile-layout top-grt -- top-final
 wait $signoff_tile
 
-# The link mask ECO on release 1.0's final top, beside release 1.0's flat
-# timing and project checks. Then the top's sign-off without flat timing
-# beside it: in signoff_fdfbaa3 the top's sign-off at 12 jobs beside flat
-# timing (four sta runs at about 5.5 GB each) was killed for want of memory.
-step link-mask-layout top-layout -- link-mask-final &
-link_mask_layout=$!
+# Project checks on the final top, then the top's sign-off without flat
+# timing beside it: in signoff_fdfbaa3 the top's sign-off at 12 jobs beside
+# flat timing (four sta runs at about 5.5 GB each) was killed for want of
+# memory.
 checks=()
 step flat-timing top-layout -- flat-timing &
 checks+=($!)
@@ -89,24 +87,7 @@ checks+=($!)
 step handoff top-layout -- handoff &
 checks+=($!)
 wait "${checks[@]}"
-step signoff-top top-layout signoff-tile -- signoff-top &
-signoff_top=$!
-
-# The project checks on the ECO's top beside the top's sign-off, its flat
-# timing once that sign-off is done, then the ECO's sign-off
-wait $link_mask_layout
-checks=()
-step link-mask-own-checks link-mask-layout -- link-mask-own-checks &
-checks+=($!)
-step link-mask-scan-sim link-mask-layout -- link-mask-scan-sim &
-checks+=($!)
-step link-mask-ir-tiles link-mask-layout -- link-mask-ir-tiles &
-checks+=($!)
-step link-mask-handoff link-mask-layout handoff -- link-mask-handoff &
-checks+=($!)
-wait "${checks[@]}" $signoff_top
-step link-mask-flat-timing link-mask-layout -- link-mask-flat-timing
-step signoff-link-mask link-mask-layout signoff-tile -- signoff-link-mask
+step signoff-top top-layout signoff-tile -- signoff-top
 
 # Summary
 echo "signoff_run: finished after $(( $(date +%s) - start_all )) s" | tee -a "$summary"

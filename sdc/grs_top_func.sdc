@@ -14,6 +14,16 @@ set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk]
 set_clock_uncertainty -setup [expr {0.03 * $bus_period}] [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 
+# Skew between the clock ports. The chip can deliver axi_clk up to 20 ps
+# early or late against clk at the ports, so every path between the two
+# clocks carries that much more uncertainty in both directions, for setup
+# and for hold, at every corner.
+set port_skew 20
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axi_clk] -setup [expr {0.03 * $bus_period + $port_skew}]
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -setup [expr {0.03 * $core_period + $port_skew}]
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axi_clk] -hold [expr {8 + $port_skew}]
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -hold [expr {8 + $port_skew}]
+
 # Test controls
 # Hold test_mode low so that both clock multiplexers pass clk and axi_clk. The
 # multiplexer outputs get no generated clocks: only one clock passes each of

@@ -128,6 +128,12 @@ modes = ["shift"]
 input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
 
+# Events in which the bench checked that a masked link's clusters are
+# missing, to the cycle at each boundary (14 in this bench)
+[[goal]]
+figure = "bench_mask_events_checked"
+min = 14
+
 # Bump feed points, written by scripts/top_bump_sources.tcl from the top's power grid
 [power]
 sources.VDD = [

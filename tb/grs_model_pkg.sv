@@ -22,6 +22,7 @@ package grs_model_pkg;
   localparam bit [1:0] SLVERR = 2'b10;
 
   localparam bit [31:0] ID_VALUE = 32'h4752_5301;
+  localparam int LINK_MASK_ADDRESS = 'h0010;
 
   typedef bit [39:0] cand_t;
 
@@ -31,7 +32,17 @@ package grs_model_pkg;
   typedef struct {
     cand_t cand;
     int    event_id;
+    int    link;
   } seam_copy_t;
+
+  // A candidate that a link gave to a tile, or would have given without its mask
+  typedef struct {
+    int    link;
+    int    target;
+    int    source;
+    bit    masked;
+    cand_t cand;
+  } contribution_t;
 
   typedef struct packed {
     bit    west;
@@ -217,6 +228,19 @@ package grs_model_pkg;
     bit fill_seen [TILES][SOURCES + 1][64];
     bit last_tie_seen [TILES][SOURCES];
 
+    // Link mask as last written, and the value that it holds from each cycle on
+    bit [31:0] link_mask;
+    int mask_from [$];
+    bit [31:0] mask_value [$];
+    bit [31:0] frame_mask;
+
+    // Mask of each event, and the links whose candidates are in its lists or would be without the mask
+    bit track_links;
+    contribution_t contributions [2][$];
+    bit [31:0] event_mask [int];
+    bit [31:0] link_seen [int];
+    bit [31:0] link_seen_seam [int];
+
     function new(int depth);
       list_depth = depth;
       broadcast = 0;
@@ -232,6 +256,9 @@ package grs_model_pkg;
       events_finalized = 0;
       deepest_queue = 0;
       record_deliveries = 0;
+      link_mask = '0;
+      frame_mask = '0;
+      track_links = 0;
       reset_tiles();
     endfunction
 
@@ -262,6 +289,8 @@ package grs_model_pkg;
       end
       clear_slots(0);
       clear_slots(1);
+      contributions[0].delete();
+      contributions[1].delete();
     endfunction
 
     function void clear_slots(int parity);
@@ -331,10 +360,15 @@ package grs_model_pkg;
       if (word == 0) begin
         for (int t = 0; t < TILES; t++)
           for (int d = 0; d < 2; d++) cap_count[t][d] = 0;
+
+        // Take the mask that the register holds in the cycle before word 0
+        frame_mask = mask_in_cycle(cycle - 1);
+        event_mask[event_serial(event_id)] = frame_mask;
       end
 
       /*verilator unroll_disable*/
-      for (int t = 0; t < TILES; t++) classify(t, event_id, word, valid[4*t +: 4], data[256*t +: 256]);
+      for (int t = 0; t < TILES; t++)
+        classify(t, event_id, word, valid[4*t +: 4], frame_mask[4*t +: 4], data[256*t +: 256]);
       /*verilator unroll_disable*/
       for (int t = 0; t < TILES; t++)
         for (int d = 0; d < 2; d++) release_copy(t, d, event_id, word);
@@ -346,7 +380,7 @@ package grs_model_pkg;
     endfunction
 
     // Convert and classify one word of one tile
-    function void classify(int t, int event_id, int word, bit [3:0] valid, bit [255:0] data);
+    function void classify(int t, int event_id, int word, bit [3:0] valid, bit [3:0] masked, bit [255:0] data);
       conversion_t converted;
       bit [63:0] cluster;
       int parity;
@@ -358,17 +392,41 @@ package grs_model_pkg;
         cluster = data[64*l +: 64];
         converted = convert(cluster, offset_table[t][l][et_bin(word_et(cluster))],
                             factor_table[t][l][eta_ring(word_eta(cluster))], west_bound[t], east_bound[t]);
+
+        // A masked word counts nowhere, and is kept only to judge whether its absence shows
+        if (masked[l]) begin
+          if (track_links) begin
+            contribute(event_id, LINKS * t + l, t, l, 1, converted.own);
+            if (converted.west && cap_count[t][WEST] < seam_cap[t][WEST])
+              contribute(event_id, LINKS * t + l, (t + TILES - 1) % TILES, SOURCE_EAST, 1, converted.west_copy);
+            if (converted.east && cap_count[t][EAST] < seam_cap[t][EAST])
+              contribute(event_id, LINKS * t + l, (t + 1) % TILES, SOURCE_WEST, 1, converted.east_copy);
+          end
+          continue;
+        end
+
+        if (track_links) contribute(event_id, LINKS * t + l, t, l, 0, converted.own);
         link_words[t][l]++;
         serial = event_serial(event_id);
         valid_clusters[serial] = valid_clusters[serial] + 1;
         slot_valid[parity][t][word][l] = 1;
         slot_cand[parity][t][word][l] = converted.own;
-        if (converted.west) offer_copy(t, WEST, event_id, word, converted.west_copy);
-        if (converted.east) offer_copy(t, EAST, event_id, word, converted.east_copy);
+        if (converted.west) offer_copy(t, WEST, event_id, word, converted.west_copy, LINKS * t + l);
+        if (converted.east) offer_copy(t, EAST, event_id, word, converted.east_copy, LINKS * t + l);
       end
     endfunction
 
-    function void offer_copy(int t, int direction, int event_id, int word, cand_t cand);
+    function void contribute(int event_id, int link, int target, int source, bit masked, cand_t cand);
+      contribution_t entry;
+      entry.link = link;
+      entry.target = target;
+      entry.source = source;
+      entry.masked = masked;
+      entry.cand = cand;
+      contributions[event_id % 2].push_back(entry);
+    endfunction
+
+    function void offer_copy(int t, int direction, int event_id, int word, cand_t cand, int link);
       seam_copy_t copy;
       int serial;
       serial = event_serial(event_id);
@@ -382,6 +440,7 @@ package grs_model_pkg;
         cap_reached[serial] = cap_reached[serial] | (1 << (2 * t + direction));
       copy.cand = cand;
       copy.event_id = event_id;
+      copy.link = link;
       queue[t][direction].push_back(copy);
     endfunction
 
@@ -412,6 +471,7 @@ package grs_model_pkg;
         slot_cand[frame_event % 2][target][slot][source] = copy.cand;
         seam_sent[t][direction]++;
         seam_received[target][source == SOURCE_WEST ? WEST : EAST]++;
+        if (track_links) contribute(frame_event, copy.link, target, source, 0, copy.cand);
         if (record_deliveries)
           deliveries.push_back($sformatf("tile %0d %s event %0d slot %0d %s", t, direction == WEST ? "west" : "east",
                                          frame_event, slot, cand_text(copy.cand)));
@@ -426,11 +486,15 @@ package grs_model_pkg;
     function void finalize(int event_id);
       int parity;
       int first_cycle;
+      int serial;
       int count [SOURCES];
       cand_t list[$];
       cand_t newcomers[$];
       parity = event_id % 2;
       first_cycle = event_start(event_id) + LIST_START;
+      serial = event_serial(event_id);
+      link_seen[serial] = '0;
+      link_seen_seam[serial] = '0;
       /*verilator unroll_disable*/
       for (int t = 0; t < TILES; t++) begin
         list.delete();
@@ -451,6 +515,7 @@ package grs_model_pkg;
           fill_seen[t][newcomers.size()][list.size()] = 1;
           merge_slot(list, newcomers, list_depth);
         end
+        if (track_links) judge_links(serial, parity, t, list, count);
         for (int i = 0; i < list_depth; i++) begin
           exp_valid[first_cycle + i][t] = i < list.size();
           exp_first[first_cycle + i][t] = i == 0;
@@ -462,6 +527,48 @@ package grs_model_pkg;
         exp_entry[first_cycle + i] = i;
       end
       events_finalized++;
+      contributions[parity].delete();
+    endfunction
+
+    // Mark the links of an event that are in a tile's list, or whose masked candidates would have entered it
+    function void judge_links(int serial, int parity, int t, cand_t list[$], int count [SOURCES]);
+      contribution_t entry;
+      bit seen;
+      foreach (contributions[parity][i]) begin
+        entry = contributions[parity][i];
+        if (entry.target != t) continue;
+        seen = 0;
+        if (entry.masked) begin
+          seen = count[entry.source] < fanin_cap[t][entry.source] &&
+                 (list.size() < list_depth || cand_et(entry.cand) > cand_et(list[list_depth - 1]));
+        end else begin
+          foreach (list[j]) if (list[j] == entry.cand) seen = 1;
+        end
+        if (!seen) continue;
+        link_seen[serial][entry.link] = 1;
+        if (entry.source >= LINKS) link_seen_seam[serial][entry.link] = 1;
+      end
+    endfunction
+
+    // Give the mask that the register holds in a cycle
+    function bit [31:0] mask_in_cycle(int cycle);
+      bit [31:0] value;
+      int from;
+      value = '0;
+      from = -1;
+      foreach (mask_from[i]) begin
+        if (mask_from[i] <= cycle && mask_from[i] >= from) begin
+          value = mask_value[i];
+          from = mask_from[i];
+        end
+      end
+      return value;
+    endfunction
+
+    function void set_link_mask(bit [31:0] value, int cycle);
+      link_mask = value;
+      mask_from.push_back(cycle);
+      mask_value.push_back(value);
     endfunction
 
     // Give the expected list outputs of one cycle, which are unknown before the first reset has acted
@@ -584,8 +691,9 @@ package grs_model_pkg;
       endcase
     endfunction
 
-    // Apply a completed write and give the expected response
-    function bit [1:0] write(int address, bit [31:0] data, bit [3:0] strobe, int cycle);
+    // Apply a completed write and give the expected response. A LINK_MASK write holds from the first cycle of its
+    // response.
+    function bit [1:0] write(int address, bit [31:0] data, bit [3:0] strobe, int cycle, int response_start = -1);
       int t;
       int index;
       address &= 'hFFFC;
@@ -602,6 +710,10 @@ package grs_model_pkg;
         'h0000, 'h0008, 'h000C: return OKAY;
         'h0004: begin
           broadcast = data[0];
+          return OKAY;
+        end
+        LINK_MASK_ADDRESS: begin
+          set_link_mask(data, response_start < 0 ? cycle : response_start);
           return OKAY;
         end
         default: return SLVERR;
@@ -627,12 +739,15 @@ package grs_model_pkg;
         'h0004: data = {31'd0, broadcast};
         'h0008: kind = READ_FRAME_STATUS;
         'h000C: kind = READ_FRAME_COUNT;
+        LINK_MASK_ADDRESS: data = link_mask;
         default: response = SLVERR;
       endcase
     endfunction
 
-    function void axi_reset();
+    // Take an AXI reset first sampled at an axi_clk edge
+    function void axi_reset(int edge_cycle);
       broadcast = 0;
+      set_link_mask('0, edge_cycle);
     endfunction
 
   endclass

@@ -10,16 +10,31 @@ set die_top [expr {[$die yMax] / double($dbu)}]
 set die_middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set pin_length 0.192
 
-# Find the tile pin on a port's net
+# Find the tile pin that a port's net reaches, straight or through at most
+# two cells of the top's logic: the link mask gates every cal_valid bit
 proc tile_pin {bterm} {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return $iterm
+  set nets [list [$bterm getNet]]
+  for {set level 0} {$level < 3} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          return $iterm
+        }
+        if {[$iterm isInputSignal]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
     }
+    set nets $next
   }
   return ""
 }

@@ -33,10 +33,13 @@ module grs_axi_slave (
   output logic [31:0] request_wdata,
   input  logic        answer_toggle,
   input  logic [31:0] answer_rdata,
-  input  logic        core_busy
+  input  logic        core_busy,
+
+  output logic [31:0] link_mask
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4752_5301;
+  localparam logic [15:2] LINK_MASK_ADDRESS = 14'h0004;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -52,6 +55,7 @@ module grs_axi_slave (
   state_t      state;
   logic        write_ready;
   logic        read_ready;
+  logic        read_waited;
   logic [15:2] access_address;
   logic [31:0] access_wdata;
   logic        access_write;
@@ -71,10 +75,12 @@ module grs_axi_slave (
   logic        read_taken;
   logic        address_global;
   logic        address_tile;
+  logic        address_mask;
   logic [1:0]  global_index;
   logic        access_error;
   logic        to_core;
   logic        control_write;
+  logic        mask_write;
   logic [31:0] local_rdata;
   logic        executing;
   logic        launch;
@@ -98,9 +104,10 @@ module grs_axi_slave (
   assign address_global = (access_address[15:4] == '0);
   assign address_tile = (access_address[15:13] == 3'b100);
   assign global_index = access_address[3:2];
+  assign address_mask = (access_address == LINK_MASK_ADDRESS);
 
   always_comb begin
-    access_error = !(address_global || address_tile);
+    access_error = !(address_global || address_tile || address_mask);
     if (access_write && !access_strobe_full) begin
       access_error = 1'b1;
     end
@@ -118,6 +125,7 @@ module grs_axi_slave (
   end
 
   assign control_write = access_write && !access_error && address_global && (global_index == 2'd1);
+  assign mask_write = access_write && !access_error && address_mask;
 
   always_comb begin
     local_rdata = '0;
@@ -126,6 +134,9 @@ module grs_axi_slave (
     end
     if (!access_error && address_global && (global_index == 2'd1)) begin
       local_rdata = {31'd0, broadcast};
+    end
+    if (!access_error && address_mask) begin
+      local_rdata = link_mask;
     end
   end
 
@@ -138,7 +149,8 @@ module grs_axi_slave (
   assign core_lost = (state == WAIT_CORE) && core_in_reset;
   assign response_taken = (bvalid && s_axi_bready) || (rvalid && s_axi_rready);
 
-  // take one transfer at a time, a complete write ahead of a read
+  // take one transfer at a time, a complete write ahead of a read, and a
+  // read that waited through a write ahead of the next write
   always_ff @(posedge axi_clk) begin
     if (slave_reset) begin
       state <= IDLE;
@@ -147,7 +159,10 @@ module grs_axi_slave (
     end else begin
       case (state)
         IDLE: begin
-          if (accept_allowed && s_axi_awvalid && s_axi_wvalid) begin
+          if (accept_allowed && read_waited && s_axi_arvalid) begin
+            read_ready <= 1'b1;
+            state <= TAKE_READ;
+          end else if (accept_allowed && s_axi_awvalid && s_axi_wvalid) begin
             write_ready <= 1'b1;
             state <= TAKE_WRITE;
           end else if (accept_allowed && s_axi_arvalid) begin
@@ -192,6 +207,17 @@ module grs_axi_slave (
     end
   end
 
+  // mark a read that was offered when a write was taken
+  always_ff @(posedge axi_clk) begin
+    if (slave_reset) begin
+      read_waited <= 1'b0;
+    end else if (write_taken) begin
+      read_waited <= s_axi_arvalid;
+    end else if (read_taken) begin
+      read_waited <= 1'b0;
+    end
+  end
+
   // hold the taken access
   always_ff @(posedge axi_clk) begin
     if (write_taken) begin
@@ -219,6 +245,15 @@ module grs_axi_slave (
       broadcast <= 1'b0;
     end else if (local_answer && control_write) begin
       broadcast <= access_wdata[0];
+    end
+  end
+
+  // keep the link mask, which the core end takes at event boundaries
+  always_ff @(posedge axi_clk) begin
+    if (slave_reset) begin
+      link_mask <= '0;
+    end else if (local_answer && mask_write) begin
+      link_mask <= access_wdata;
     end
   end
 

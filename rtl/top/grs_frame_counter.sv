@@ -4,6 +4,7 @@ module grs_frame_counter (
   input  logic        clk,
   input  logic        rst_n,
   output logic [7:0]  frame_start,
+  output logic [7:0]  frame_last,
   output logic [5:0]  frame_slot,
   output logic [31:0] frame_count,
   output logic        frame_running
@@ -21,6 +22,7 @@ module grs_frame_counter (
   logic       west_band_frame_start;
   logic       east_band_frame_start;
   logic [7:0] tile_band_frame_start;
+  logic [7:0] tile_band_frame_last;
 
   // count slots
   always_ff @(posedge clk) begin
@@ -63,5 +65,17 @@ module grs_frame_counter (
   end
 
   assign frame_start = tile_band_frame_start;
+
+  // mark the cycle before frame_start next to each tile
+  // Each copy is a block of its own, so that synthesis keeps eight
+  // registers of the same input apart, one beside each tile.
+  for (genvar t = 0; t < 8; t++) begin : g_frame_last
+    always_ff @(posedge clk) begin
+      tile_band_frame_last[t] <= launch;
+    end
+  end
+
+  assign frame_last = tile_band_frame_last;
+
 
 endmodule

@@ -47,6 +47,7 @@ module grs_top (
   logic             axi_rst_n_q;
 
   logic [7:0]       frame_start;
+  logic [7:0]       frame_last;
   logic [5:0]       frame_slot;
   logic [31:0]      frame_count;
   logic             frame_running;
@@ -61,6 +62,8 @@ module grs_top (
   logic             answer_toggle;
   logic [31:0]      answer_rdata;
   logic             core_busy;
+  logic [31:0]      link_mask;
+  logic [31:0]      tile_cal_valid;
 
   logic [7:0]       cfg_valid;
   logic [7:0]       cfg_write;
@@ -111,6 +114,7 @@ module grs_top (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .frame_start   (frame_start),
+    .frame_last    (frame_last),
     .frame_slot    (frame_slot),
     .frame_count   (frame_count),
     .frame_running (frame_running)
@@ -148,7 +152,18 @@ module grs_top (
     .request_wdata     (request_wdata),
     .answer_toggle     (answer_toggle),
     .answer_rdata      (answer_rdata),
-    .core_busy         (core_busy)
+    .core_busy         (core_busy),
+    .link_mask         (link_mask)
+  );
+
+  // mask calorimeter links at event boundaries
+  grs_link_mask u_link_mask (
+    .clk            (core_clk),
+    .tile_rst_n     (tile_rst_n),
+    .frame_last     (frame_last),
+    .link_mask      (link_mask),
+    .cal_valid      (cal_valid),
+    .tile_cal_valid (tile_cal_valid)
   );
 
   // carry accesses to the tiles
@@ -202,7 +217,7 @@ module grs_top (
     .rst_n            (tile_rst_n[0]),
     .frame_start      (frame_start[0]),
     .cal_data         (cal_data[0*256 +: 256]),
-    .cal_valid        (cal_valid[0*4 +: 4]),
+    .cal_valid        (tile_cal_valid[0*4 +: 4]),
     .trk_in           (trk_in[0*256 +: 256]),
     .trk_out          (trk_out[0*256 +: 256]),
     .seam_w_out_data  (seam_w_out_data[0]),
@@ -232,7 +247,7 @@ module grs_top (
     .rst_n            (tile_rst_n[1]),
     .frame_start      (frame_start[1]),
     .cal_data         (cal_data[1*256 +: 256]),
-    .cal_valid        (cal_valid[1*4 +: 4]),
+    .cal_valid        (tile_cal_valid[1*4 +: 4]),
     .trk_in           (trk_in[1*256 +: 256]),
     .trk_out          (trk_out[1*256 +: 256]),
     .seam_w_out_data  (seam_w_out_data[1]),
@@ -262,7 +277,7 @@ module grs_top (
     .rst_n            (tile_rst_n[2]),
     .frame_start      (frame_start[2]),
     .cal_data         (cal_data[2*256 +: 256]),
-    .cal_valid        (cal_valid[2*4 +: 4]),
+    .cal_valid        (tile_cal_valid[2*4 +: 4]),
     .trk_in           (trk_in[2*256 +: 256]),
     .trk_out          (trk_out[2*256 +: 256]),
     .seam_w_out_data  (seam_w_out_data[2]),
@@ -292,7 +307,7 @@ module grs_top (
     .rst_n            (tile_rst_n[3]),
     .frame_start      (frame_start[3]),
     .cal_data         (cal_data[3*256 +: 256]),
-    .cal_valid        (cal_valid[3*4 +: 4]),
+    .cal_valid        (tile_cal_valid[3*4 +: 4]),
     .trk_in           (trk_in[3*256 +: 256]),
     .trk_out          (trk_out[3*256 +: 256]),
     .seam_w_out_data  (seam_w_out_data[3]),
@@ -322,7 +337,7 @@ module grs_top (
     .rst_n            (tile_rst_n[4]),
     .frame_start      (frame_start[4]),
     .cal_data         (cal_data[4*256 +: 256]),
-    .cal_valid        (cal_valid[4*4 +: 4]),
+    .cal_valid        (tile_cal_valid[4*4 +: 4]),
     .trk_in           (trk_in[4*256 +: 256]),
     .trk_out          (trk_out[4*256 +: 256]),
     .seam_w_out_data  (seam_w_out_data[4]),
@@ -352,7 +367,7 @@ module grs_top (
     .rst_n            (tile_rst_n[5]),
     .frame_start      (frame_start[5]),
     .cal_data         (cal_data[5*256 +: 256]),
-    .cal_valid        (cal_valid[5*4 +: 4]),
+    .cal_valid        (tile_cal_valid[5*4 +: 4]),
     .trk_in           (trk_in[5*256 +: 256]),
     .trk_out          (trk_out[5*256 +: 256]),
     .seam_w_out_data  (seam_w_out_data[5]),
@@ -382,7 +397,7 @@ module grs_top (
     .rst_n            (tile_rst_n[6]),
     .frame_start      (frame_start[6]),
     .cal_data         (cal_data[6*256 +: 256]),
-    .cal_valid        (cal_valid[6*4 +: 4]),
+    .cal_valid        (tile_cal_valid[6*4 +: 4]),
     .trk_in           (trk_in[6*256 +: 256]),
     .trk_out          (trk_out[6*256 +: 256]),
     .seam_w_out_data  (seam_w_out_data[6]),
@@ -412,7 +427,7 @@ module grs_top (
     .rst_n            (tile_rst_n[7]),
     .frame_start      (frame_start[7]),
     .cal_data         (cal_data[7*256 +: 256]),
-    .cal_valid        (cal_valid[7*4 +: 4]),
+    .cal_valid        (tile_cal_valid[7*4 +: 4]),
     .trk_in           (trk_in[7*256 +: 256]),
     .trk_out          (trk_out[7*256 +: 256]),
     .seam_w_out_data  (seam_w_out_data[7]),
