@@ -36,6 +36,7 @@
       "rtl/top/grs_seam_ring.sv",
       "rtl/top/grs_axi_slave.sv",
       "rtl/top/grs_cfg_fanout.sv",
+      "rtl/top/grs_link_mask.sv",
       "rtl/top/grs_top.sv",
       "tb/grs_model_pkg.sv",
       "tb/grs_tb.sv"

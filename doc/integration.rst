@@ -438,8 +438,9 @@ Take the top's views of release 1.1 from ``build/link_mask/checks/handoff/``
 
 Two rules are new for the chip:
 
-- Apply ``axi_rst_n`` at power-up no later than cycle ``r + 5`` of the first
-  core reset. ``LINK_MASK`` is undefined until then.
+- At power-up, ``axi_rst_n`` must be sampled low at an ``axi_clk`` edge no
+  later than ``clk`` edge ``r + 5`` of the first core reset. ``LINK_MASK`` is
+  undefined until that edge.
 - An AXI reset alone clears ``LINK_MASK`` and puts every link back into the
   trigger from the next event, so write it again after an AXI reset.
 

@@ -125,7 +125,9 @@ AXI4-Lite slave
 ---------------
 
 The slave handles one transaction at a time. Addresses are byte addresses;
-bits 1:0 are ignored.
+bits 1:0 are ignored. An idle slave takes a request at the ``axi_clk`` edge
+after the one at which it first samples it. The order is decided from the
+requests offered when the slave is ready to take the next one.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +142,9 @@ bits 1:0 are ignored.
    * - Read with ``s_axi_arvalid``
      - ``s_axi_arready`` rises for one cycle, then ``s_axi_rvalid`` with data
    * - Read and complete write offered in the same cycle
-     - the write goes first, the read after its response
+     - the write goes first, and the read is taken next, after the write's
+       response (a later write offered meanwhile waits until that read is
+       taken)
    * - Read offered while only half a write is offered
      - the read goes first
    * - ``s_axi_wstrb`` not ``4'hF``
@@ -158,15 +162,15 @@ bits 1:0 are ignored.
 ``s_axi_rready``. No new request is taken until the response has been taken.
 A write response means that the write has reached the registers, so a later
 read returns it. The slave has no timeout: a tile access always ends in a
-fixed number of cycles unless a reset catches it. A read offered together with
-a complete write is taken at the earliest at the edge at which the write
-response is taken.
+fixed number of cycles unless a reset catches it.
 
-Accesses to ``ID``, ``CONTROL`` and ``LINK_MASK``, and the SLVERR answers to partial strobes
-and unmapped addresses, are served in the ``axi_clk`` domain. Tile accesses
-and reads of ``FRAME_STATUS`` and ``FRAME_COUNT`` cross to the core and take a
-fixed 12 ``clk`` cycles from the edge at which the slave takes them to the edge
-at which it raises ``s_axi_bvalid`` or ``s_axi_rvalid``.
+Accesses to ``ID``, ``CONTROL`` and ``LINK_MASK``, writes to
+``FRAME_STATUS`` and ``FRAME_COUNT``, and the SLVERR answers to partial
+strobes and unmapped addresses are served in the ``axi_clk`` domain and
+answered one ``axi_clk`` cycle after the take. Tile accesses and reads of
+``FRAME_STATUS`` and ``FRAME_COUNT`` cross to the core and take a fixed 12
+``clk`` cycles from the edge at which the slave takes them to the edge at
+which it raises ``s_axi_bvalid`` or ``s_axi_rvalid``.
 
 Resets at the slave
 ~~~~~~~~~~~~~~~~~~~
@@ -178,15 +182,16 @@ readies rise again 6 ``axi_clk`` cycles after the first cycle in which
 
 If ``rst_n`` is low in cycle ``x``, the slave sees the core reset at the first
 ``axi_clk`` edge at or after ``clk`` edge ``x + 3``. From that edge it raises
-no ready, and every access that crosses to the core and has not been answered
-by then is answered with SLVERR, with read data 0. A transfer whose ready was
-raised at the edge before is still taken at that edge: it is answered with
-SLVERR if it crosses to the core, and as usual if it is served in the
-``axi_clk`` domain. Accesses served in the ``axi_clk`` domain are answered as
-usual. The readies rise again at the first
-``axi_clk`` edge at or after ``clk`` edge ``r + 12``, where ``r`` is the first
-cycle with ``rst_n`` high. A ``rst_n`` that is low for one cycle has the same
-effect as a longer one.
+no ready. Every access that crosses to the core and whose answer has not
+risen before that edge is answered with SLVERR, with read data 0. It is
+answered at that edge, or at the next ``axi_clk`` edge for a transfer that is
+taken at that edge because its ready was raised at the edge before. Accesses
+served in the ``axi_clk`` domain are answered as usual. The readies rise
+again at the first ``axi_clk`` edge at or after ``clk`` edge ``r + 12``, where
+``r`` is the first cycle with ``rst_n`` high. A ``rst_n`` that is low for one
+cycle has the same effect as a longer one.
+
+When both resets overlap, the readies rise at the later of the two edges.
 
 Address map
 ~~~~~~~~~~~
@@ -215,19 +220,21 @@ Address map
      - RO
      -
      - bit 8: the core is out of reset; bits 5:0: the index of the link word
-       at the ``cal_data`` ports, 10 ``clk`` cycles after the read is taken
+       presented in cycle ``T + 10``, where ``T`` is the edge at which the
+       slave takes the read
    * - ``0x000C``
      - ``FRAME_COUNT``
      - RO
      - 0
-     - frames started since the core reset, wrapping; it counts a frame 2
-       cycles before its ``frame_start`` reaches the tiles
+     - frames started since the core reset, 32 bits, wrapping; a frame is
+       counted 2 cycles before its ``frame_start`` reaches the tiles, and a
+       read returns the count of cycle ``T + 10``, as for ``FRAME_STATUS``
    * - ``0x0010``
      - ``LINK_MASK``
      - RW
      - 0
      - bit ``4t + l`` masks link ``l`` of tile ``t``; reset by ``axi_rst_n``
-       only; present from release 1.1 (unmapped before)
+       only; unmapped in release 1.0
    * - ``0x8000 + 0x400 t + 4 a``
      - tile ``t``, register ``a``
      -
@@ -237,19 +244,20 @@ Address map
 Every other address is unmapped. With ``broadcast`` set, a read of tile ``t``
 still reads tile ``t`` alone.
 
-Unused bits of ``CONTROL`` read 0. Writes to ``ID``, ``FRAME_STATUS`` and
-``FRAME_COUNT`` change nothing. A partial strobe gives SLVERR at any address.
+Unused bits of ``CONTROL`` and ``FRAME_STATUS`` read 0. Writes to ``ID``,
+``FRAME_STATUS`` and ``FRAME_COUNT`` change nothing. A partial strobe gives
+SLVERR at any address.
 
 Link mask
 ~~~~~~~~~
 
-``LINK_MASK`` is present from release 1.1. While bit ``4t + l`` is set, link
-``l`` of tile ``t`` is taken as if ``cal_valid[4t+l]`` were 0 in every word:
-it gives no candidate and no seam copy, and ``LINK_WORDS``, the seam
-counters and the fan-in counts, of its own tile and of its neighbours, count
-nothing of it. ``cal_data`` of a masked link may carry anything, since the
-tile reads data only with its valid. A read returns the register as last
-written or reset, whether or not an event boundary has passed since.
+While bit ``4t + l`` is set, link ``l`` of tile ``t`` is taken as if
+``cal_valid[4t+l]`` were 0 in every word: it gives no candidate and no seam
+copy, and ``LINK_WORDS``, the seam counters and the fan-in counts, of its own
+tile and of its neighbours, count nothing of it. ``cal_data`` of a masked link
+may carry anything, since the tile reads data only with its valid. A read
+returns the register as last written or reset, whether or not an event
+boundary has passed since.
 
 A link is masked for whole events only. Let ``b`` be the first cycle in which
 ``s_axi_bvalid`` is high for an OKAY write to ``LINK_MASK``. The register
@@ -279,8 +287,8 @@ Each reset alone:
   ``r + 5``, and later events follow the rule above.
 
 At power-up ``LINK_MASK`` is undefined until ``axi_rst_n`` has been sampled
-low. Apply the AXI reset no later than cycle ``r + 5`` of the first core
-reset.
+low, and ``axi_rst_n`` must be sampled low at an ``axi_clk`` edge no later
+than ``clk`` edge ``r + 5`` of the first core reset.
 
 No transfer is taken while either domain is in reset, ``LINK_MASK`` included.
 A write or read of ``LINK_MASK`` offered in the first cycle in which the
@@ -389,11 +397,13 @@ Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
 A table, bound or cap write while traffic runs takes effect in one cycle
-that the AXI path decides. Clusters within 16 cycles of the write response
-may use either the old or the new value, and the order is free. Clusters
-whose converter stage 1 is more than 16 cycles after the write response use
-the new value. A seam or fan-in cap write takes effect for the counts of the
-event in progress; which event first sees it is free in the same way.
+that the AXI path decides. A broadcast write takes effect in the same cycle
+in every tile. Clusters within 16 cycles of the write response may use
+either the old or the new value, and the order is free. Clusters whose
+converter stage 1 is more than 16 cycles after the write response use the
+new value. For a fan-in cap, a seam newcomer counts with the own words of
+its sorter slot. A seam or fan-in cap write takes effect for the counts of
+the event in progress; which event first sees it is free in the same way.
 
 A counter read while the counter counts returns a value that it held within
 16 cycles of the read response.

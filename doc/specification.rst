@@ -13,7 +13,7 @@ the event-frame counter, the reset pipelines and the output streams. The kit is
 ASAP7 and the core clock is 1.0625 GHz.
 
 Ports, registers and what is seen at them are given in the interface
-description (``doc/interface.rst``). This document gives the function, the
+description. This document gives the function, the
 pipeline, the clocking and the physical plan.
 
 Sizes
@@ -319,7 +319,7 @@ at most 16 ``axi_clk`` cycles after the later reset ends.
 Link mask
 ---------
 
-From release 1.1 on, a noisy or dead calorimeter link can be taken out of
+A noisy or dead calorimeter link can be taken out of
 the trigger without a reload of its tile. Bit ``4t + l`` of the
 ``LINK_MASK`` register masks link ``l`` of tile ``t``. A masked link reaches
 its tile with ``cal_valid`` at 0, so its words give no candidate, no seam
@@ -345,9 +345,9 @@ description gives the exact cycle at which a write, or either reset, takes
 effect.
 
 ``LINK_MASK`` has no defined value until the first AXI reset. At power-up,
-``axi_rst_n`` must be sampled low at an ``axi_clk`` edge no later than cycle
-``r + 5`` of the first core reset, so that the first event reads a cleared
-register.
+``axi_rst_n`` must be sampled low at an ``axi_clk`` edge no later than
+``clk`` edge ``r + 5`` of the first core reset, so that the first event reads
+a cleared register.
 
 The register feeds the copies directly. ``axi_clk`` edges are ``clk`` edges
 of a fixed phase, so this path is timed in one core period, as every other

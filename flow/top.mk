@@ -76,7 +76,7 @@ $(TOP_DIR)/2_3_pdn.odb: $(TOP_DIR)/2_3_pdn.stamp $(TOP_DIR)/2_2_pins.odb
 
 # Placement of the top's own cells around the fixed tiles
 $(TOP_DIR)/3_place.stamp: $(TOP_DIR)/2_3_pdn.stamp FORCE
-	@$(STAMP) $@ $< flow/top/place.tcl $(TOP_SDC) $(TOP_TILE_LIB) "LIBS=$(TOP_PLACE_LIBS)"
+	@$(STAMP) $@ $< flow/top/place.tcl flow/top/channels.tcl $(TOP_SDC) $(TOP_TILE_LIB) "LIBS=$(TOP_PLACE_LIBS)"
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.stamp $(TOP_DIR)/2_3_pdn.odb
 	$(call top_run,$(TOP_OPENROAD) flow/top/place.tcl,3_place)

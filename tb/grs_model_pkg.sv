@@ -171,6 +171,16 @@ package grs_model_pkg;
     end
   endfunction
 
+  // AXI requests that the slave may take next
+  typedef enum int {TAKE_NONE, TAKE_READ, TAKE_WRITE} axi_take_t;
+
+  // Choose from the requests offered when the slave is ready for the next one. A read that a write went ahead of is
+  // taken before any later write.
+  function automatic axi_take_t axi_next_take(bit read_offered, bit read_passed, bit write_complete);
+    if (read_offered && (read_passed || !write_complete)) return TAKE_READ;
+    return write_complete ? TAKE_WRITE : TAKE_NONE;
+  endfunction
+
   class grs_model;
 
     int list_depth;

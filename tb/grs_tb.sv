@@ -47,6 +47,18 @@ module grs_tb;
     string what;
   } mask_expect_t;
 
+  // One write of an order case, with the edges at which it was offered, taken, answered and its response taken
+  typedef struct {
+    int address;
+    bit [31:0] data;
+    int offer;
+    int take;
+    int rise;
+    int answer;
+    bit [1:0] response;
+    bit [1:0] expected;
+  } order_write_t;
+
   // Ports
   logic clk;
   logic axi_clk;
@@ -174,7 +186,13 @@ module grs_tb;
   int tile_accesses;
   int bvalid_rise;
   bit bvalid_last;
+  int rvalid_rise;
+  bit rvalid_last;
   int axi_reset_edge;
+
+  // AXI order tests
+  int order_checks;
+  int order_cases;
 
   // Link mask tests
   int mask_offer_latency;
@@ -634,11 +652,13 @@ module grs_tb;
     if (axi_clk === 1'b0) check_axi();
   end
 
-  // Note the first cycle of each write response
+  // Note the first cycle of each write and read response
   always @(negedge clk) begin
     #0.001;
     if (s_axi_bvalid === 1'b1 && !bvalid_last) bvalid_rise = cycle;
     bvalid_last = s_axi_bvalid === 1'b1;
+    if (s_axi_rvalid === 1'b1 && !rvalid_last) rvalid_rise = cycle;
+    rvalid_last = s_axi_rvalid === 1'b1;
   end
 
   // Reset pipelines may hold the old state for a cycle or two, so readies are judged a few samples into a reset
@@ -1420,6 +1440,9 @@ module grs_tb;
     read_during_half_write('h0004, 32'h0000_0001);
     reg_write('h0004, 32'd0);
 
+    // Run the order cases here as well, because sign-off takes at most twelve bench runs
+    test_axi_order();
+
     $display("bench: counters");
     configure_random_tables(0, 120, 32, 128);
     /*verilator unroll_disable*/
@@ -1565,6 +1588,324 @@ module grs_tb;
         end
     end
     $display("bench: %0d fill levels and full-list ties not met", missing);
+  endtask
+
+  // AXI order helpers
+  function automatic void order_check(bit passed, string name, string check, string detail);
+    order_checks++;
+    if (!passed) fail($sformatf("axi_order %s, check %s: %s", name, check, detail));
+  endfunction
+
+  function automatic string edge_text(int value, int origin);
+    if (value < 0) return "never";
+    return $sformatf("%0d (+%0d)", value, value - origin);
+  endfunction
+
+  // Offer a read together with a complete write W1, and queue more writes behind W1. Each queued write is presented
+  // in the cycle in which the one before it is taken, except that W2 waits for the cycle after W1's response is taken
+  // when after_response is set. BREADY and RREADY stay high. Each take is judged by the requests offered at the
+  // axi_clk edge before it, at which an idle slave first samples them.
+  task automatic order_case(string name, bit after_response, int read_address, bit [31:0] preset, int addresses [$],
+                            bit [31:0] values [$], bit crossing);
+    order_write_t writes [$];
+    order_write_t entry;
+    bit [31:0] final_value [int];
+    bit [31:0] data;
+    bit [31:0] read_data;
+    bit [1:0] read_response;
+    int read_offer;
+    int read_take;
+    int read_rise;
+    int read_answer;
+    int takes [$];
+    int offered;
+    int answering;
+    int next_write;
+    int position;
+    int origin;
+    int limit;
+    bit read_waiting;
+    bit read_passed;
+    bit read_answering;
+    bit read_done;
+    bit write_taken;
+    bit read_taken;
+    bit finished;
+    int broken;
+    int first_broken;
+    int previous_answer;
+    int take_edge;
+    int answer_edge;
+    int offer_edge;
+    int expected_edge;
+    int answer_delay;
+    string previous_name;
+    axi_take_t allowed;
+    string text;
+    order_cases++;
+    $display("bench: cycle %0d, case %0d: %s, %0d writes", cycle, order_cases, name, addresses.size());
+
+    // Set the read register to a known value
+    reg_write(read_address, preset);
+    reg_check(read_address);
+    foreach (addresses[i]) begin
+      entry.address = addresses[i];
+      entry.data = values[i];
+      entry.offer = -1;
+      entry.take = -1;
+      entry.rise = -1;
+      entry.answer = -1;
+      entry.response = 2'b11;
+      entry.expected = OKAY;
+      writes.push_back(entry);
+    end
+    read_take = -1;
+    read_rise = -1;
+    read_answer = -1;
+    read_data = '0;
+    read_response = 2'b11;
+
+    // Offer W1 and the read in one cycle
+    axi_drive_point();
+    s_axi_awaddr = 16'(writes[0].address);
+    s_axi_wdata = writes[0].data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_araddr = 16'(read_address);
+    s_axi_arvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    writes[0].offer = cycle;
+    read_offer = cycle;
+    offered = 0;
+    next_write = 1;
+    answering = -1;
+    read_waiting = 1'b1;
+    read_passed = 1'b0;
+    read_answering = 1'b0;
+    read_done = 1'b0;
+    finished = 1'b0;
+    broken = 0;
+    first_broken = -1;
+    allowed = TAKE_NONE;
+    limit = AXI_LIMIT * (writes.size() + 1);
+
+    for (int waited = 0; waited < limit; waited++) begin
+      axi_sample_point();
+
+      // Note responses taken at the coming edge
+      if (s_axi_bvalid === 1'b1 && answering >= 0) begin
+        writes[answering].rise = bvalid_rise;
+        writes[answering].answer = cycle + 1;
+        writes[answering].response = s_axi_bresp;
+        writes[answering].expected = model.write(writes[answering].address, writes[answering].data, 4'hF, cycle,
+                                                 bvalid_rise);
+        write_open = 1'b0;
+        write_pending = 1'b0;
+        answering = -1;
+      end
+      if (s_axi_rvalid === 1'b1 && read_answering) begin
+        read_rise = rvalid_rise;
+        read_answer = cycle + 1;
+        read_data = s_axi_rdata;
+        read_response = s_axi_rresp;
+        check_read(read_address, read_data, read_response, read_take - 1, cycle);
+        read_open = 1'b0;
+        read_pending = 1'b0;
+        read_answering = 1'b0;
+        read_done = 1'b1;
+      end
+
+      // Judge each take by the model's choice at the edge before
+      write_taken = offered >= 0 && s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+      read_taken = read_waiting && s_axi_arready === 1'b1;
+      if (write_taken && allowed == TAKE_READ) begin
+        broken++;
+        if (first_broken < 0) first_broken = offered;
+      end
+      if (read_taken)
+        order_check(allowed != TAKE_WRITE, name, "take rule",
+                    $sformatf("read taken at edge %0d ahead of W%0d, which was offered complete", cycle + 1, offered + 1));
+      allowed = axi_next_take(read_waiting, read_passed, offered >= 0);
+      if (write_taken) begin
+        writes[offered].take = cycle + 1;
+        takes.push_back(offered);
+        if (read_waiting) read_passed = 1'b1;
+        write_open = 1'b1;
+        write_pending = 1'b1;
+        answering = offered;
+        offered = -1;
+      end
+      if (read_taken) begin
+        read_take = cycle + 1;
+        takes.push_back(-1);
+        read_waiting = 1'b0;
+        read_answering = 1'b1;
+        read_open = 1'b1;
+        read_pending = 1'b1;
+      end
+      if (read_done && answering < 0 && offered < 0 && next_write >= writes.size()) begin
+        finished = 1'b1;
+        break;
+      end
+
+      // Present the next write in the cycle that the edge starts
+      axi_drive_point();
+      if (write_taken) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end
+      if (read_taken) s_axi_arvalid = 1'b0;
+      if (offered < 0 && next_write < writes.size() && (next_write > 1 || !after_response || writes[0].answer >= 0)) begin
+        s_axi_awaddr = 16'(writes[next_write].address);
+        s_axi_wdata = writes[next_write].data;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+        writes[next_write].offer = cycle;
+        offered = next_write;
+        next_write++;
+      end
+    end
+
+    // Close the channels
+    axi_drive_point();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    write_open = 1'b0;
+    read_open = 1'b0;
+    write_pending = 1'b0;
+    read_pending = 1'b0;
+
+    // Report the edges from W1's take
+    text = "";
+    foreach (takes[i]) text = {text, takes[i] < 0 ? " R" : $sformatf(" W%0d", takes[i] + 1)};
+    origin = writes[0].take;
+    $display("bench: %s: takes in order%s", name, text);
+    $display("bench: %s: W1 and R offered in cycle %0d, W1 taken at edge %s, answered at %s, response taken at %s", name,
+             read_offer, edge_text(writes[0].take, origin), edge_text(writes[0].rise, origin),
+             edge_text(writes[0].answer, origin));
+    $display("bench: %s: R taken at edge %s, answered at %s, response taken at %s; W2 offered in cycle %s, taken at %s",
+             name, edge_text(read_take, origin), edge_text(read_rise, origin), edge_text(read_answer, origin),
+             edge_text(writes[1].offer, origin), edge_text(writes[1].take, origin));
+    order_check(broken == 0, name, "take rule",
+                broken == 1 ? $sformatf("W%0d was taken while the read waited, and the read must go next", first_broken + 1)
+                            : $sformatf("W%0d and %0d later writes were taken while the read waited, and the read must go next",
+                                        first_broken + 1, broken - 1));
+    order_check(finished, name, "completion", $sformatf("takes%s, and the rest were not done within %0d axi_clk cycles",
+                                                        text, limit));
+
+    // Order: W1, then the read, then every queued write
+    position = -1;
+    foreach (takes[i]) if (takes[i] < 0) position = i;
+    if (position < 0) order_check(1'b0, name, "order", "the read was never taken");
+    else if (position == 0) order_check(1'b0, name, "order", "the read was taken ahead of W1, which was offered with it");
+    else begin
+      text = position == 2 ? "write" : "writes";
+      order_check(position == 1, name, "order",
+                  $sformatf("the read was taken after W%0d, so %0d queued %s went ahead of it", takes[position - 1] + 1,
+                            position - 1, text));
+    end
+
+    // Take each request after the response before it, at the second axi_clk edge at which the idle slave sees it
+    previous_answer = -1;
+    previous_name = "";
+    foreach (takes[i]) begin
+      take_edge = takes[i] < 0 ? read_take : writes[takes[i]].take;
+      answer_edge = takes[i] < 0 ? read_answer : writes[takes[i]].answer;
+      offer_edge = takes[i] < 0 ? read_offer : writes[takes[i]].offer;
+      text = takes[i] < 0 ? "the read" : $sformatf("W%0d", takes[i] + 1);
+      if (i > 0)
+        order_check(previous_answer >= 0 && take_edge >= previous_answer, name, "one at a time",
+                    $sformatf("%s taken at edge %0d, before the response of %s was taken at edge %0d", text, take_edge,
+                              previous_name, previous_answer));
+      expected_edge = (i > 0 && previous_answer > offer_edge ? previous_answer : offer_edge) + 4;
+      order_check(take_edge == expected_edge, name, "take edge",
+                  $sformatf("%s offered in cycle %0d taken at edge %0d, expected %0d", text, offer_edge, take_edge,
+                            expected_edge));
+      previous_answer = answer_edge;
+      previous_name = text;
+    end
+
+    // Answer 12 clk cycles after the take across the core, one axi_clk cycle after it otherwise
+    answer_delay = crossing ? 12 : 2;
+    foreach (writes[i])
+      if (writes[i].take >= 0)
+        order_check(writes[i].rise - writes[i].take == answer_delay, name, "response delay",
+                    $sformatf("W%0d taken at edge %0d raised BVALID at edge %0d, not %0d cycles later", i + 1, writes[i].take,
+                              writes[i].rise, answer_delay));
+    if (read_take >= 0)
+      order_check(read_rise - read_take == answer_delay, name, "response delay",
+                  $sformatf("read taken at edge %0d raised RVALID at edge %0d, not %0d cycles later", read_take, read_rise,
+                            answer_delay));
+
+    // Responses and the value that the read returned
+    foreach (writes[i])
+      if (writes[i].answer >= 0)
+        order_check(writes[i].response === OKAY && writes[i].expected === OKAY, name, "write response",
+                    $sformatf("W%0d to %04h answered %0d, expected OKAY", i + 1, writes[i].address, writes[i].response));
+    if (read_answer >= 0) begin
+      order_check(read_response === OKAY, name, "read response", $sformatf("read answered %0d, expected OKAY", read_response));
+      text = "";
+      if (read_data === preset) text = ", the value from before W1";
+      for (int i = 1; i < writes.size(); i++)
+        if (writes[i].address == read_address && read_data === writes[i].data) text = $sformatf(", the value of W%0d", i + 1);
+      order_check(read_data === writes[0].data, name, "read data",
+                  $sformatf("read of %04h returned %08h%s, expected W1's %08h", read_address, read_data, text,
+                            writes[0].data));
+    end
+
+    // Read back every written register
+    foreach (writes[i]) final_value[writes[i].address] = writes[i].data;
+    foreach (final_value[address]) begin
+      reg_read(address, data);
+      order_check(data === final_value[address], name, "landed",
+                  $sformatf("%04h reads %08h after the writes, expected %08h", address, data, final_value[address]));
+    end
+    $display("bench: %s: %0d writes answered and read back from %0d registers", name, writes.size(), final_value.num());
+  endtask
+
+  // Read and complete write offered together at the AXI slave, with writes queued behind the write
+  task automatic test_axi_order();
+    int addresses [$];
+    bit [31:0] values [$];
+    int read_address;
+
+    // W2 held at the ports while W1's response waits, and W2 first offered after it
+    read_address = tile_address(3, 'h0D);
+    addresses = '{read_address, read_address};
+    values = '{32'h5A01_0001, 32'h5A01_0002};
+    order_case("W2 offered while W1's response waits", 1'b0, read_address, 32'h5A01_0000, addresses, values, 1'b1);
+    read_address = tile_address(6, 'h16);
+    addresses = '{read_address, read_address};
+    values = '{32'h5A02_0001, 32'h5A02_0002};
+    order_case("W2 first offered after W1's response", 1'b1, read_address, 32'h5A02_0000, addresses, values, 1'b1);
+
+    // Queues of writes behind W1, spread over every tile
+    read_address = tile_address(0, 'h1F);
+    addresses = '{read_address, read_address};
+    values = '{32'h5A03_0001, 32'h5A03_0002};
+    for (int i = 2; i <= 25; i++) begin
+      addresses.push_back(tile_address(i % TILES, (5 * i) % 32));
+      values.push_back(32'h5A03_0000 | (32'(i) << 8) | 32'(i));
+    end
+    order_case("25 writes queued behind W1", 1'b0, read_address, 32'h5A03_0000, addresses, values, 1'b1);
+    read_address = tile_address(7, 'h22);
+    addresses = '{read_address, read_address, tile_address(2, 'h20), tile_address(4, 'h09), tile_address(7, 'h23)};
+    values = '{32'h1A2B_3C0D, 32'h0102_0304, 32'h0000_A05A, 32'hC3C3_3C3C, 32'h0000_2A15};
+    order_case("four writes queued, the first after W1's response", 1'b1, read_address, 32'h3F3F_3F3F, addresses, values,
+               1'b1);
+
+    // Registers served in the axi_clk domain
+    addresses = '{LINK_MASK_ADDRESS, LINK_MASK_ADDRESS, 'h0004, LINK_MASK_ADDRESS};
+    values = '{32'h0F0F_1234, 32'hF0F0_4321, 32'h0000_0001, 32'h8001_0001};
+    order_case("LINK_MASK read with three writes queued", 1'b0, LINK_MASK_ADDRESS, 32'h0000_00FF, addresses, values, 1'b0);
+    reg_write('h0004, 32'd0);
+    reg_write(LINK_MASK_ADDRESS, 32'd0);
+    $display("bench: axi_order: %0d checks in %0d cases, %0d errors", order_checks, order_cases, errors);
   endtask
 
   // Link mask helpers
@@ -2039,6 +2380,10 @@ module grs_tb;
     tile_accesses = 0;
     bvalid_rise = 0;
     bvalid_last = 1'b0;
+    rvalid_rise = 0;
+    rvalid_last = 1'b0;
+    order_checks = 0;
+    order_cases = 0;
     axi_reset_edge = 0;
     mask_offer_latency = 0;
     mask_response_latency = 0;
@@ -2085,6 +2430,7 @@ module grs_tb;
       "random": test_random();
       "ties": test_ties();
       "fill_levels": test_fill_levels();
+      "axi_order": test_axi_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);

@@ -21,6 +21,7 @@ runs=(
   "+test=random +seed=2"
   "+test=ties"
   "+test=fill_levels"
+  "+test=axi_order"
 )
 
 # Pick runs whose arguments contain the given words, if any

@@ -103,6 +103,12 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 detailed_placement
+
+# Send the nets from the band to the south strip down the channels, once
+# legalization has moved repair's buffers off the tiles
+source flow/top/channels.tcl
+route_across_channels $block BUFx4f_ASAP7_75t_R
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
