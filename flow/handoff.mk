@@ -33,7 +33,8 @@ HANDOFF_FLOW_ff := fast
 handoff_views = $(addprefix $(1)/,$(2).gds $(2).lef $(2)_ss.lib $(2)_tt.lib $(2)_ff.lib $(2).v $(2).spef \
 	$(2)_func.sdc $(2)_shift.sdc)
 HANDOFF_TILE_VIEWS := $(call handoff_views,$(HANDOFF_TILE),grs_tile)
-HANDOFF_TOP_VIEWS := $(call handoff_views,$(HANDOFF_TOP),grs_top)
+HANDOFF_TOP_VIEWS := $(call handoff_views,$(HANDOFF_TOP),grs_top) \
+	$(foreach corner,ss tt ff,$(HANDOFF_TOP)/grs_top_$(corner)_min.lib)
 
 # Copies with the head line that views/ keeps, which [[rebuilt]] compares
 HANDOFF_COMMIT := $(HANDOFF_DIR)/views
@@ -53,7 +54,7 @@ handoff_list = failed=0; for view in $(2); do \
 	if [ $$failed -ne 0 ]; then echo "$(1): FAIL, views missing or empty"; exit 1; fi; \
 	echo "$(1): PASS, $(words $(2)) views written"
 
-.PHONY: handoff handoff-tile handoff-views handoff-tile-views handoff-bad views
+.PHONY: handoff handoff-tile handoff-views handoff-tile-views handoff-bad views handoff-compare handoff-compare-bad
 
 # Write the tile's timing models where they are out of date, then every view
 handoff:
@@ -119,10 +120,16 @@ $(HANDOFF_TOP)/grs_top.lef: $(HANDOFF_TOP_FINAL)/6_final.odb flow/handoff/top_ab
 	@mkdir -p $(@D)
 	$(call handoff_run,env HANDOFF_DB=$< HANDOFF_OUT=$@ $(HANDOFF_OPENROAD) flow/handoff/top_abstract.tcl,top_abstract)
 
-# Write the top's timing model of each corner, one openroad session a
-# corner, from the func SDC without a driving cell on the clocks:
-# write_timing_model would count that cell into every arc
+# Write the top's timing models of each corner, one openroad session a
+# corner, from the func SDC. The late model (grs_top_ss.lib) is for setup
+# and the early one (grs_top_ss_min.lib) for hold. Both carry the input
+# checks measured with the derates; their clock-to-output delays are the
+# late and the early ones. The early delays come from flat timing alone,
+# because the tile's view has one late arc, and every other figure is the
+# worse of the tile's views and flat timing.
 HANDOFF_TOP_MODEL_SDC := $(HANDOFF_WORK)/grs_top_model.sdc
+HANDOFF_ARC_LOAD := 4
+HANDOFF_MODEL_TCL := flow/common/model_checks.tcl flow/handoff/model_arcs.tcl flow/handoff/model_slews.tcl
 
 $(HANDOFF_TOP_MODEL_SDC): sdc/grs_top_func.sdc
 	@mkdir -p $(@D)
@@ -130,14 +137,80 @@ $(HANDOFF_TOP_MODEL_SDC): sdc/grs_top_func.sdc
 	@grep -q "^set_driving_cell .* \[all_inputs -no_clocks\]$$" $@ || \
 		{ echo "handoff: no set_driving_cell on [all_inputs] in $<"; rm -f $@; exit 1; }
 
+# Time the top's ports flat at each corner: the top's and the tile's
+# netlists and parasitics, measured as the models are
+$(HANDOFF_WORK)/grs_top_%_flat.tcl: $(HANDOFF_TOP)/grs_top.v $(HANDOFF_TOP)/grs_top.spef $(HANDOFF_TILE)/grs_tile.v \
+		$(HANDOFF_TILE)/grs_tile.spef $(HANDOFF_TOP_MODEL_SDC) flow/handoff/top_flat.tcl $(HANDOFF_MODEL_TCL) $(HANDOFF_KIT)
+	@mkdir -p $(@D); rm -f $@
+	$(call handoff_run,env HANDOFF_CORNER=$(HANDOFF_FLOW_$*) HANDOFF_LIBS="$(HANDOFF_KIT_$*)" \
+		HANDOFF_TOP_NETLIST=$(HANDOFF_TOP)/grs_top.v HANDOFF_TOP_SPEF=$(HANDOFF_TOP)/grs_top.spef \
+		HANDOFF_TILE_NETLIST=$(HANDOFF_TILE)/grs_tile.v HANDOFF_TILE_SPEF=$(HANDOFF_TILE)/grs_tile.spef \
+		HANDOFF_SDC=$(HANDOFF_TOP_MODEL_SDC) HANDOFF_ARC_LOAD=$(HANDOFF_ARC_LOAD) HANDOFF_OUT=$@ \
+		HANDOFF_THREADS=$(HANDOFF_THREADS) sta -no_init -no_splash -exit flow/handoff/top_flat.tcl,top_flat_$*)
+	@grep -E "^top_flat: (parasitics|[0-9]+ (in|out)puts)" $(HANDOFF_DIR)/logs/top_flat_$*.log
+
+# Keep the flat figures, which the models and the comparison both read
+.SECONDARY: $(foreach corner,ss tt ff,$(HANDOFF_WORK)/grs_top_$(corner)_flat.tcl)
+
 $(HANDOFF_TOP)/grs_top_%.lib: $(HANDOFF_TILE)/grs_tile_%.lib $(HANDOFF_TOP_FINAL)/6_final.odb \
-		$(HANDOFF_TOP_FINAL)/6_final.spef $(HANDOFF_TOP_MODEL_SDC) flow/handoff/top_liberty.tcl $(HANDOFF_KIT)
+		$(HANDOFF_TOP_FINAL)/6_final.spef $(HANDOFF_TOP_MODEL_SDC) $(HANDOFF_WORK)/grs_top_%_flat.tcl \
+		flow/handoff/top_liberty.tcl $(HANDOFF_MODEL_TCL) $(HANDOFF_KIT)
 	@mkdir -p $(@D)
 	$(call handoff_run,env HANDOFF_CORNER=$(HANDOFF_FLOW_$*) HANDOFF_LIBS="$(HANDOFF_KIT_$*) $<" \
 		HANDOFF_DB=$(HANDOFF_TOP_FINAL)/6_final.odb HANDOFF_SPEF=$(HANDOFF_TOP_FINAL)/6_final.spef \
-		HANDOFF_SDC=$(HANDOFF_TOP_MODEL_SDC) HANDOFF_OUT=$@ HANDOFF_THREADS=$(HANDOFF_THREADS) \
+		HANDOFF_SDC=$(HANDOFF_TOP_MODEL_SDC) HANDOFF_FLAT=$(HANDOFF_WORK)/grs_top_$*_flat.tcl \
+		HANDOFF_ARC_LOAD=$(HANDOFF_ARC_LOAD) HANDOFF_OUT=$@ HANDOFF_MIN_OUT=$(HANDOFF_TOP)/grs_top_$*_min.lib \
+		HANDOFF_RAW_OUT=$(HANDOFF_WORK)/grs_top_$*_raw.lib HANDOFF_THREADS=$(HANDOFF_THREADS) \
 		$(HANDOFF_OPENROAD) flow/handoff/top_liberty.tcl,top_liberty_$*)
-	@grep -E "^top_liberty " $(HANDOFF_DIR)/logs/top_liberty_$*.log
+	@grep -E "^top_liberty( |: [0-9]+ [a-z]+ edges)" $(HANDOFF_DIR)/logs/top_liberty_$*.log
+
+# The early model is written with the late one
+$(HANDOFF_TOP)/grs_top_%_min.lib: $(HANDOFF_TOP)/grs_top_%.lib
+	@test -s $@ || { echo "handoff: $@ was not written with $<"; exit 1; }
+
+# Compare the models with flat timing at SS and FF, port by port. A model
+# more than the tolerance better for the chip than flat timing fails, as
+# does any input that can't be read: handoff_compare(corner,models,flat,folder)
+# with the late and early models of the corner in the folder models
+HANDOFF_COMPARE := $(HANDOFF_DIR)/compare
+HANDOFF_COMPARE_TOLERANCE := 0.5
+HANDOFF_COMPARE_CORNERS := ss ff
+handoff_compare = mkdir -p $(4); rm -f $(4)/table_$(1).txt; \
+	env HANDOFF_CORNER=$(HANDOFF_FLOW_$(1)) HANDOFF_MAX_LIB=$(2)/grs_top_$(1).lib \
+		HANDOFF_MIN_LIB=$(2)/grs_top_$(1)_min.lib HANDOFF_FLAT=$(3) \
+		HANDOFF_TOP_NETLIST=$(HANDOFF_TOP)/grs_top.v HANDOFF_ARC_LOAD=$(HANDOFF_ARC_LOAD) \
+		HANDOFF_COMPARE_TOLERANCE=$(HANDOFF_COMPARE_TOLERANCE) HANDOFF_COMPARE_WORK=$(4) HANDOFF_OUT=$(4)/table_$(1).txt \
+		sta -no_init -no_splash -exit flow/handoff/top_compare.tcl > $(4)/compare_$(1).log 2>&1; \
+	status=$$?; \
+	if [ -s $(4)/table_$(1).txt ]; then cat $(4)/table_$(1).txt; else tail -5 $(4)/compare_$(1).log; fi; \
+	if [ $$status -ne 0 ] || [ "$$(tail -1 $(4)/table_$(1).txt 2>/dev/null)" != "compare: PASS" ]; then \
+		echo "handoff-compare: $(1) failed, log $(4)/compare_$(1).log"; failed=1; fi
+
+handoff-compare: $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(HANDOFF_TOP)/grs_top_$(corner).lib \
+		$(HANDOFF_TOP)/grs_top_$(corner)_min.lib $(HANDOFF_WORK)/grs_top_$(corner)_flat.tcl) \
+		flow/handoff/top_compare.tcl $(HANDOFF_MODEL_TCL)
+	@failed=0; $(foreach corner,$(HANDOFF_COMPARE_CORNERS),\
+		$(call handoff_compare,$(corner),$(HANDOFF_TOP),$(HANDOFF_WORK)/grs_top_$(corner)_flat.tcl,$(HANDOFF_COMPARE));) \
+	if [ $$failed -ne 0 ]; then echo "handoff-compare: FAIL"; exit 1; fi; \
+	echo "handoff-compare: PASS, tables in $(HANDOFF_COMPARE)"
+
+# The comparison on the models as write_timing_model writes them, without
+# the derates and with one late arc, must fail at FF on optimistic hold
+HANDOFF_COMPARE_BAD := $(HANDOFF_DIR)/compare_bad
+
+handoff-compare-bad: $(HANDOFF_TOP)/grs_top_ff.lib $(HANDOFF_WORK)/grs_top_ff_flat.tcl flow/handoff/top_compare.tcl $(HANDOFF_MODEL_TCL)
+	@mkdir -p $(HANDOFF_COMPARE_BAD)
+	@test -s $(HANDOFF_WORK)/grs_top_ff_raw.lib || { echo "handoff-compare-bad: no $(HANDOFF_WORK)/grs_top_ff_raw.lib"; exit 1; }
+	@cp $(HANDOFF_WORK)/grs_top_ff_raw.lib $(HANDOFF_COMPARE_BAD)/grs_top_ff.lib
+	@sed 's/^library (grs_top_fast) {$$/library (grs_top_fast_min) {/' $(HANDOFF_WORK)/grs_top_ff_raw.lib \
+		> $(HANDOFF_COMPARE_BAD)/grs_top_ff_min.lib
+	@failed=0; $(call handoff_compare,ff,$(HANDOFF_COMPARE_BAD),$(HANDOFF_WORK)/grs_top_ff_flat.tcl,$(HANDOFF_COMPARE_BAD)); \
+	if [ $$failed -eq 0 ]; then echo "handoff-compare-bad: the underated models passed"; exit 1; fi
+	@for fault in "cal in hold: " "trk_out out early: " "compare: FAIL"; do \
+		grep -q -F -- "$$fault" $(HANDOFF_COMPARE_BAD)/table_ff.txt || { \
+			echo "handoff-compare-bad: no failure names '$$fault', see $(HANDOFF_COMPARE_BAD)/table_ff.txt"; exit 1; }; \
+		echo "handoff-compare-bad: failed as expected on '$$fault'"; done
+	@echo "handoff-compare-bad: the underated models failed the comparison"
 
 # Write the top's constraints of each mode at SS
 $(HANDOFF_TOP)/grs_top_%.sdc: sdc/grs_top_%.sdc $(HANDOFF_TILE)/grs_tile_ss.lib $(HANDOFF_TOP_FINAL)/6_final.odb \

@@ -157,16 +157,25 @@ $(TOP_DIR)/5_6_hold.odb: $(TOP_DIR)/5_6_hold.stamp $(TOP_DIR)/5_5_extract.spef
 		$(call top_back_openroad,$(TOP_HOLD_ECO_THREADS)) flow/top/hold_eco.tcl,5_6_hold)
 	@grep -E "^hold_eco2" $(TOP_DIR)/logs/5_6_hold.log | tail -16
 
+# Register clock pins far from their leaf moved to the nearest leaf of
+# their segment, on the second pass's database
+$(TOP_DIR)/5_7_clock.stamp: $(TOP_DIR)/5_6_hold.stamp FORCE
+	@$(STAMP) $@ $< flow/top/clock_fix.tcl $(TOP_ECO_TILE_DIR)/grs_tile_slow.lib "END_ITER=$(TOP_DROUTE_END_ITER)" "LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)"
+
+$(TOP_DIR)/5_7_clock.odb: $(TOP_DIR)/5_7_clock.stamp $(TOP_DIR)/5_6_hold.odb
+	$(call top_run,$(TOP_ECO_VIEWS) $(call top_back_openroad,$(TOP_HOLD_ECO_THREADS)) flow/top/clock_fix.tcl,5_7_clock)
+	@grep -E "^clock_fix" $(TOP_DIR)/logs/5_7_clock.log
+
 # Final database, netlist, parasitics and GDS, with the tile's GDS merged
 # into each tile instance
 top-final: $(TOP_DIR)/6_final.gds
 
 TOP_GDS_FILES := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_TILE_GDS)
 
-$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_6_hold.stamp FORCE
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/5_7_clock.stamp FORCE
 	@$(STAMP) $@ $< flow/top/final.tcl
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp $(TOP_DIR)/5_6_hold.odb
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp $(TOP_DIR)/5_7_clock.odb
 	$(call top_run,$(call top_back_openroad,$(TOP_FINAL_THREADS)) flow/top/final.tcl,6_final)
 
 $(TOP_DIR)/6_final_gds.stamp: $(TOP_DIR)/6_final.stamp FORCE

@@ -84,7 +84,7 @@ step scan-sim top-layout -- scan-sim-tile scan-sim-top scan-sim-top-bad &
 checks+=($!)
 step ir-tiles top-layout -- ir-tiles &
 checks+=($!)
-step handoff top-layout -- handoff &
+step handoff top-layout -- handoff handoff-compare handoff-compare-bad &
 checks+=($!)
 wait "${checks[@]}"
 step signoff-top top-layout signoff-tile -- signoff-top

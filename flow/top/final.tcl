@@ -4,7 +4,7 @@ source flow/common/asap7.tcl
 set out $::env(TOP_DIR)
 set_thread_count $::env(TOP_BACK_THREADS)
 
-read_db $out/5_6_hold.odb
+read_db $out/5_7_clock.odb
 global_connect
 
 # Rename the nets that share a name with an instance, since no Verilog
