@@ -176,13 +176,12 @@ Second review
 Link mask review
 ----------------
 
-The link mask of release 1.1 (specification, Link mask) changes the
+The link mask (specification, Link mask) changes the
 architecture, so it was reviewed again by a reader who had only the
 requirements and the changed specification. The testbench writer, who
 worked from the same documents, added row M9. Each row's fix is in the
 specification and the interface description. The tests are runs of the
-testbench of release 1.1, the patched copy that ``make link-mask-src``
-writes.
+project's testbench.
 
 .. list-table::
    :header-rows: 1
@@ -222,21 +221,21 @@ writes.
        valids into every tile.
      - medium
      - The specification and the integration notes require ``axi_rst_n``
-       to be sampled low no later than cycle ``r + 5`` of the first core
-       reset.
-     - ``make link-mask-own-checks``: the four-state simulation of the
-       patched RTL, with both resets from the first cycle.
+       to be sampled low at an ``axi_clk`` edge no later than ``clk`` edge
+       ``r + 5`` of the first core reset.
+     - ``make xcheck``: the four-state simulation of the RTL, with both
+       resets from the first cycle.
    * - M4
      - The ``clk`` tree reaches only the band, so a copy on an existing
        leaf sits about 73 um from its gate in the south strip. Neither the
        register-to-copy hold at edge ``b`` nor the copy-to-tile-pin hold
        at the load edge was in the timing classes.
      - medium
-     - The specification places the copies in the band beside a flop of
-       their tile's segment, their outputs crossing the tile on M7, and
-       names both paths as timing classes of their own.
-     - ``signoff run signoff/grs_top_link_mask.toml`` (slack in both modes
-       at SS and FF) and ``make link-mask-flat-timing`` on the ECO's top.
+     - The specification places the copies in the band, their outputs
+       running down a channel between two tiles to the gates, and names
+       both paths as timing classes of their own.
+     - ``signoff run signoff/grs_top.toml`` (slack in both modes at SS and
+       FF) and ``make flat-timing``.
    * - M5
      - A write with a partial strobe is answered with SLVERR, yet has a
        cycle ``b`` to which the rule gives a new value; the rule has no
@@ -262,8 +261,8 @@ writes.
        setup uncertainty.
      - low
      - The specification quotes 536.9 ps.
-     - ``signoff run signoff/grs_top_link_mask.toml``: setup of the
-       ``cal_valid`` inputs at SS.
+     - ``signoff run signoff/grs_top.toml``: setup of the ``cal_valid``
+       inputs at SS.
    * - M8
      - Events are 54 cycles long, so within one core reset every word 0
        falls on the same ``axi_clk`` phase, and ``b`` can equal a word 0's
@@ -277,7 +276,7 @@ writes.
      - "From that edge it takes no transfer" at the core reset reads as if
        no handshake completes at the edge at which the slave sees the
        reset. A transfer whose ready rose one ``axi_clk`` cycle before is
-       taken at that edge, in release 1.0 as in 1.1.
+       taken at that edge.
      - low
      - The interface description says that such a transfer is taken and
        answered with SLVERR if it crosses to the core, and as usual if it is

@@ -351,6 +351,15 @@ tree buffer that clocks each flop, each group from the latest to the
 earliest arrival at FF, so that only the links between groups launch
 earlier than they capture. The strip keeps its flops and its link.
 
+After the placement's repair and legalization, every net that joins the
+band to the strip south of the tiles is cut and sent down the nearest
+channel between two tiles through two ``BUFx4f_ASAP7_75t_R`` repeaters, one
+at each end of the channel (``flow/top/channels.tcl``). These are the
+copies of the link mask into their ``cal_valid`` gates and a few repair
+nets. Left over a tile, such a net gets repair buffers over the tile in the
+re-timing stage, where no cell can sit and no pin can be reached below M7,
+and the incremental global route stops on it with ``GRT-0183``.
+
 The ``clk`` tree is built by ``flow/top/cts.tcl`` itself, as a binary
 trunk of ``BUFx16f_ASAP7_75t_SL`` along the band, 20 rows above the tiles'
 top edge:
@@ -487,7 +496,16 @@ the pass had left at +10.5 and +10.2 ps reached sign-off at -0.32 and
 -0.09 ps. The first pass's database is therefore extracted in a session of
 its own (``5_5_extract.spef``) and the same script runs again on it
 (``5_6_hold.odb``), so that the stage ends judged on the wires that the
-first pass left; the final stage reads the second pass's database.
+first pass left.
+
+A last ECO on the second pass's database (``flow/top/clock_fix.tcl``,
+``5_7_clock.odb``) moves every register clock pin that lies more than
+100 um from its leaf buffer to the nearest leaf of the same segment, and
+routes the changed nets again. The segment trees' sink clustering can give
+a leaf one register in the next channel: in run ``signoff_0b4df7a``
+``u_seam_ring.eastward_first_data[119]_reg`` hung 153 um from its leaf and
+its clock pin read 158.8 ps of slew at TT against sign-off's 60 ps. The
+final stage reads this database.
 
 Every stage that times reads or estimates the parasitics before the SDC,
 and again after it, as sign-off reads SPEF, SDC and SPEF, so that

@@ -155,8 +155,12 @@ Clocks
      - the shift clock, asynchronous to both
 
 Every path between ``clk`` and ``axi_clk`` is timed in one core period and
-passes no synchronizer, so any skew between the two ports counts against
-those paths.
+passes no synchronizer. The block tolerates a skew of up to 20 ps between
+the two ports in either direction (``axi_clk`` early or late against
+``clk``), at SS and at FF. The constraints of mode ``func`` add the 20 ps to
+the uncertainty of every path between the two clocks, for setup and for
+hold, so the block's sign-off covers every skew in that range. Keep the
+skew between the ports within 20 ps at every corner.
 
 ``test_mode`` selects the clock of every register through two clock
 multiplexers: at 0 they pass ``clk`` and ``axi_clk``, at 1 they pass
@@ -164,11 +168,11 @@ multiplexers: at 0 they pass ``clk`` and ``axi_clk``, at 1 they pass
 ``shift``; the constraints take it as a constant in each mode.
 
 The insertion delay from the ``clk`` port to the tile registers is at
-most 557.6 ps at SS on the routed block, against the specification's
-600 ps (the tiles' ``clk`` pins at 364.1 to 377.3 ps plus 180.2 ps inside
-the tile; run ``signoff_fb7340b``, check ``check-clock-insertion``). The
-timing models carry the tree's latency in their arcs, so you time the block's ports
-against the clocks at the ports.
+most 564.8 ps at SS on the routed block, against the specification's
+600 ps (the tiles' ``clk`` pins at 360.4 to 384.5 ps plus 180.2 ps inside
+the tile; run ``signoff_05aa312``, check ``check-clock-insertion``). The
+timing models carry the tree's latency in their arcs, so you time the
+block's ports against the clocks at the ports.
 
 Resets
 ------
@@ -193,73 +197,81 @@ Scan
 
 The block has 16 scan chains, and chain ``k`` runs from ``scan_in[k]``
 through tiles 0 to 7 to ``scan_out[k]``. Each chain holds 382 or 383 flops
-of every tile and one strip of 143 or 144 of the top's flops, between the
+of every tile and one strip of 147 or 148 of the top's flops, between the
 two tiles named below. The scan flop (``SDFHx1``) has only an inverting
 output, so a chain with an odd number of flops inverts the shifted data.
 The lengths come from the trace of the final netlists in run
-``own_checks_eco``.
+``signoff_05aa312``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Flops
      - Top flops between
      - Shifted data
    * - 0
-     - 3,199
+     - 3,203
      - tiles 0 and 1
      - inverted
    * - 1
-     - 3,207
+     - 3,212
      - tiles 0 and 1
-     - inverted
+     - not inverted
    * - 2
-     - 3,199
+     - 3,204
+     - tiles 1 and 2
+     - not inverted
+   * - 3
+     - 3,211
      - tiles 1 and 2
      - inverted
-   * - 3, 4
-     - 3,207
+   * - 4
+     - 3,212
      - tiles 2 and 3
-     - inverted
+     - not inverted
    * - 5
-     - 3,199
+     - 3,204
      - tiles 2 and 3
-     - inverted
+     - not inverted
    * - 6
-     - 3,207
+     - 3,211
      - tiles 3 and 4
      - inverted
    * - 7
-     - 3,208
+     - 3,212
      - tiles 3 and 4
      - not inverted
    * - 8
-     - 3,199
+     - 3,204
      - tiles 3 and 4
-     - inverted
+     - not inverted
    * - 9
-     - 3,207
+     - 3,211
      - tiles 3 and 4
      - inverted
    * - 10
-     - 3,199
+     - 3,204
      - tiles 4 and 5
-     - inverted
+     - not inverted
    * - 11
-     - 3,207
+     - 3,212
      - tiles 4 and 5
-     - inverted
-   * - 12, 14
-     - 3,207
+     - not inverted
+   * - 12
+     - 3,211
      - tiles 5 and 6
      - inverted
    * - 13
-     - 3,199
+     - 3,204
      - tiles 5 and 6
-     - inverted
+     - not inverted
+   * - 14
+     - 3,212
+     - tiles 6 and 7
+     - not inverted
    * - 15
-     - 3,208
+     - 3,212
      - tiles 6 and 7
      - not inverted
 
@@ -367,13 +379,13 @@ for its level.
    * - ``grs_top.lef``, ``grs_tile.lef``
      - abstract: pins, supply pins and obstructions
      -
-   * - ``*_ss.lib``
-     - timing model
+   * - ``*_ss.lib``, ``grs_top_ss_min.lib``
+     - timing model; the top's ``_min`` model is for hold
      - SS, 0.63 V, 100 C
-   * - ``*_tt.lib``
+   * - ``*_tt.lib``, ``grs_top_tt_min.lib``
      - timing model
      - TT, 0.70 V, 25 C (the corner of the power and IR figures)
-   * - ``*_ff.lib``
+   * - ``*_ff.lib``, ``grs_top_ff_min.lib``
      - timing model
      - FF, 0.77 V, 0 C
    * - ``grs_top.v``, ``grs_tile.v``
@@ -388,13 +400,63 @@ for its level.
      - constraints of modes ``func`` and ``shift``, written at SS
      -
 
-Each timing model is written in an openroad session with its corner alone
-loaded, from the constraints of mode ``func`` with the clock tree's latency
-inside and no source latency. The library in each file takes the flow's
-name of its corner (``grs_top_slow`` in ``grs_top_ss.lib``, for example).
-The top's models give the setup and hold of each input as single values,
-computed with the input drive of the port budgets, so they hold for inputs
-driven as strongly as by a ``BUFx2_ASAP7_75t_R``. The ASAP7 kit has one set of
+The block's timing models cover mode ``func`` alone. Every corner has two:
+``grs_top_ss.lib`` (library ``grs_top_slow``) for setup and
+``grs_top_ss_min.lib`` (library ``grs_top_slow_min``) for hold, and likewise
+for ``tt`` and ``ff``. Read the first with ``read_liberty -max`` and the
+second with ``read_liberty -min``, and time the block with propagated
+clocks. Each model is written in an openroad session with its corner alone
+loaded, with the clock tree's latency inside and no source latency.
+
+Both models of a corner carry the same input checks. They are measured on
+the routed block with its extracted parasitics and the 5% derates of its
+constraints, on the block's own clock and data paths, with each input
+driven by a transition alone: hold at the bottom of the range below and
+setup at its top. Where flat timing of a port, with the tile's netlist and
+parasitics in every instance, is worse than timing on the tile's views,
+the model takes the flat figure. The clock-to-output arcs are the late
+delays in ``grs_top_*.lib`` and the early delays of flat timing in
+``grs_top_*_min.lib``, both derated and exact at a load of 4 fF. The models
+contain no clock uncertainty, so add your own. ``make handoff-compare``
+compares every port of the SS and FF models with flat timing and fails
+when a model is better than flat timing by more than 0.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Data input slew
+     - ``clk`` and ``axi_clk`` slew
+     - Limit on ``clk`` and ``axi_clk``
+   * - SS
+     - 7 to 30 ps
+     - 20 ps
+     - 30 ps
+   * - TT
+     - 4 to 25 ps
+     - 16 ps
+     - 25 ps
+   * - FF
+     - 3 to 20 ps
+     - 14 ps
+     - 25 ps
+
+Each model states the top of its data range as ``max_transition`` on every
+data input. A ``BUFx2_ASAP7_75t_R``, the drive of the port budgets, gives
+8.1 to 18.5 ps at SS, 5.0 to 12.2 ps at TT and 3.5 to 9.1 ps at FF. A clock
+slew other than the one given shifts checks and arcs by about 0.2 ps per
+ps, a figure measured on the tile and not on the block. At loads well
+above 4 fF the early arcs are optimistic by about 5% of the extra load
+delay (about 0.7 ps at 14 fF on ``trk_out``).
+
+No model covers mode ``shift``. Time it on ``grs_top.v`` and
+``grs_top.spef``, with ``grs_tile.v`` and ``grs_tile.spef`` in every tile
+instance, under ``grs_top_shift.sdc``. In the models ``scan_en`` and
+``test_mode`` have a capacitance and no check. The tile's view also gives
+``scan_en`` a capacitance and no check, so the block's sign-off in mode
+``shift``, which reads the tile's views, does not time ``scan_en`` into the
+tiles' scan flops and clock gates. Flat timing does (``make flat-timing``,
+mode ``shift``, group ``top_to_tile``). The ASAP7 kit has one set of
 extraction rules, so one SPEF serves both the maximum and the minimum RC
 corner.
 
@@ -417,24 +479,24 @@ The peak workload is the testbench's ``workload`` test: every link valid
 in every cycle, the seam caps reached in every tile and direction, and
 random data on the track bus. The worst instance is ``u_tile3`` on VDD at
 17.92 mV (2.56%): 12.52 mV from the top and 5.40 mV inside the tile; the
-best is ``u_tile0`` on VSS at 10.26 mV (1.47%) (run ``signoff_fb7340b``).
+best is ``u_tile0`` on VSS at 10.26 mV (1.47%) (run ``signoff_05aa312``).
 Power and drops rest on parasitics estimated from placement, so they are
 estimates.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 adds one register, ``LINK_MASK`` at ``0x0010``, with which you
-take a calorimeter link out of the trigger for whole events (interface
-description, Link mask). Nothing else changes at the block's boundary: the
-ports, the outline, the pins and their order, the supply pins and the port
-budgets are release 1.0's, and the tiles are the same cells with the same
-views. Only the top's own logic differs, by an ECO on release 1.0's routed
-top (``make link-mask-final``).
+Release 1.2 is laid out anew from its RTL. It adds one register,
+``LINK_MASK`` at ``0x0010``, with which you take a calorimeter link out of
+the trigger for whole events (interface description, Link mask), and the
+slave now takes a read that was offered with a complete write ahead of the
+writes that follow it (interface description, AXI4-Lite slave). The ports,
+the outline, the pins and their order, the supply pins and the port budgets
+are release 1.0's, and the tiles are the same cells with the same views.
 
-Take the top's views of release 1.1 from ``build/link_mask/checks/handoff/``
-(``make link-mask-handoff``), which holds the same set of files as
-``build/handoff/``. The tile's views are release 1.0's.
+Release 1.0 lets a master that keeps a write offered hold a read back
+without bound: a read offered with a complete write waits until no write
+is offered. Release 1.0 also answers a write to ``0x0010`` with SLVERR.
 
 Two rules are new for the chip:
 
@@ -444,31 +506,20 @@ Two rules are new for the chip:
 - An AXI reset alone clears ``LINK_MASK`` and puts every link back into the
   trigger from the next event, so write it again after an AXI reset.
 
-A write to ``0x0010`` that release 1.0 answered with SLVERR is now carried
-out and answered with OKAY.
-
-In the whole run ``signoff_6d4f11e`` release 1.1's top got SIGNOFF PASS
-and passed ``--release``; it meets setup by 10.6 ps at SS and hold by
-8.0 ps at FF, its clock reaches the latest tile register at 559.0 ps, and
-every tile instance stays within the IR limit (worst ``u_tile3`` VDD
-17.92 mV). Flat timing of that top misses hold by 0.1 ps at two scan
-enable pins in mode shift at FF, so release 1.1 is not complete yet.
-
 Open items
 ----------
 
-The block and the tile are signed off in one whole run, ``signoff_fb7340b``:
-SIGNOFF PASS at both levels and every project check passing. The views
-and figures of these notes are that run's. What stays open:
+The views and figures of these notes are those of run ``signoff_05aa312``
+unless another run is named. The block and the tile got SIGNOFF PASS in that run, and every project check passed. What stays open:
 
 - The tile's worst slew is 15.5 ps under its 320 ps limit at SS (4.8%),
-  short of the 5% margin aimed at by 0.5 ps; the block meets every margin
-  aimed at (setup +16.1 ps at SS, hold +9.1 ps at FF, slew 5.0%).
+  short of the 5% margin aimed at by 0.5 ps.
 - The power and the drops of the IR report rest on parasitics estimated
   from placement.
-- Hold on the tile's outputs reads 5 to 24 ps better on the timing
-  models than flat, since a model's clock-to-output arc is one late
-  table; the block keeps that margin itself, and flat timing checks it.
+- Inside the block, hold on the tile's outputs reads 5 to 24 ps better on
+  the tile's views than flat, since a view's clock-to-output arc is one
+  late table; the block keeps that margin itself, and flat timing checks
+  it. The block's own models take their early arcs from flat timing.
   The inputs of cal and trk_in read 11.2 ps (SS) and 8.0 ps (FF) apart
   between the models and flat, from where the port budgets' reference
   register is found, plus at most 3.0 ps (run ``signoff_fb7340b``).
@@ -476,6 +527,8 @@ and figures of these notes are that run's. What stays open:
   register's derated arrival, ``scan_out`` of tile 7's chain 2 misses
   setup by 22.2 ps at SS in mode ``func``, where nothing reads it (run
   ``top_clock_insertion``).
-- The block carries 6,980 hold buffers after re-timing, more than its
-  5,024 cells of logic, most of them on paths from the chip's inputs into
+- The block carries 6,977 hold buffers after re-timing, more than its
+  5,362 cells of logic, most of them on paths from the chip's inputs into
   tile pins.
+- The block's models are exact at 4 fF and at the clock slews given
+  above. The TT models are written but not compared with flat timing.

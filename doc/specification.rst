@@ -357,16 +357,13 @@ see the old value. The gate adds one cell to the ``cal_valid`` inputs,
 whose budget leaves 536.9 ps of the core period to the top and the tile
 after the 28.2 ps of setup uncertainty.
 
-Release 1.1 adds the function as an ECO on release 1.0's routed top. The
-tiles, the outline, the pins and the clock trees stay as they are. The 32
-gates are placed in the strip south of the tiles next to the ``cal_valid``
-pins. The clk tree reaches only the band north of the tiles, so each copy
-is placed in the band beside a flop of its tile's clock segment and hangs
-on that flop's leaf, and its output crosses the tile on M7 to its gate.
-The 32 registers of ``LINK_MASK`` hang on leaves of the ``axi_clk`` tree
-beside the slave's read registers, and the eight frame marks hang on the
-leaves over the middle of their tiles. Each of the 72 new flip-flops joins
-the scan chain right after a flop of its own leaf, in the top's share.
+The 32 gates sit in the strip south of the tiles next to the ``cal_valid``
+pins. The clk tree reaches only the band north of the tiles, so the copies
+sit in the band, and each copy's output runs to its gate down the channel
+between two tiles, through a repeater at each end of the channel. A net
+that ran over a tile would get repair buffers that no legal site can hold,
+so the top's placement sends every net between the band and the south
+strip down a channel (``flow/top/channels.tcl``).
 
 Two paths are new in the timing classes. From the register to the copies
 is an ``axi_clk`` to ``clk`` path in one core period, whose hold at the

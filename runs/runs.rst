@@ -499,3 +499,43 @@ not give. Each record is in this folder under the name in the first column.
      - 0 router violations, 0 deck markers at each
      - ECO: 994 cells added, 0 removed, resized or moved; 1,655 nets rerouted
      - SIGNOFF PASS at all three, ``--release`` PASS on ``grs_top_link_mask``; flat timing on the ECO's top FAIL (hold -0.1 ps, 2 SE pins, shift FF)
+   * - ``top_channels``
+     - d7a7d3b
+     - release 1.2's top: placement, trees and global route; re-timing stopped
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``GRT-0183`` on a link mask net over a tile; nets between the band and the south strip sent down the channels
+   * - ``signoff_0b4df7a``
+     - 0b4df7a
+     - both levels to GDS on one build, sign-off and every project check
+     - tile +32.0, top +12.5
+     - 0.0
+     - tile +6.1, top +8.3 (shift), +10.1 (func)
+     - 0
+     - 0 router violations, 0 deck markers at each
+     - top 24,119 cells
+     - tile SIGNOFF PASS; top SIGNOFF FAIL on ``clocks`` alone (one register clock pin at 158.8 ps of slew at TT, 153 um from its leaf); every project check passed
+   * - ``signoff_05aa312``
+     - 05aa312
+     - clock sink ECO on ``signoff_0b4df7a``'s top, final, every project check and the top's sign-off
+     - tile +32.0, top +13.3
+     - 0.0
+     - tile +6.1, top +6.4 (shift), +8.9 (func)
+     - -
+     - 0 router violations, 0 deck markers at each
+     - top 24,119 cells; 2 clock pins moved, 4 nets rerouted
+     - SIGNOFF PASS at both levels (tile 28, top 29 checks); every project check passed
+   * - ``handoff_models``
+     - 05aa312
+     - the hand-off and the top's models against flat timing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - models within 0.5 ps of flat or pessimistic at SS and FF; the raw models fail by up to 53.4 ps
